@@ -1,0 +1,303 @@
+Childers-SDM specification
+==========================
+
+Childers-SDM is the symbol-level soft dematcher in the receive path of a coherent optical DSP.
+The transmitter shapes PAM8 amplitudes so that every block of 32 amplitudes has an accumulated
+energy of at most the configured bound, counted in units of (a²−1)/8. For each block the macro
+runs a max-log forward-backward pass over the 32-state energy trellis and turns the amplitude
+posteriors into refined amplitude-bit LLRs for the LDPC decoder. The sign LLR passes through.
+
+The macro is one flat hard macro on ASAP7 at 1.125 GHz, with two engines, about 55,000 standard
+cells and ten fakeregfile_128x64 SRAM macros. The DSP holds 128 copies. Ports, their timing and
+every case in which two requests meet are given in :doc:`interface`. The floorplan and the clock
+and power plans are in :doc:`floorplan`.
+
+Data format
+-----------
+
+Every input word carries one amplitude on each of two lanes. Lane ``l`` occupies bits
+``21l+20`` to ``21l`` of ``in_llr`` and of ``out_llr``.
+
+.. table:: Lane layout
+
+   ======== ================= ====================================
+   bits     field             format
+   ======== ================= ====================================
+   20 to 14 sign LLR          7-bit two's complement
+   13 to 7  amplitude bit 1   7-bit two's complement
+   6 to 0   amplitude bit 0   7-bit two's complement
+   ======== ================= ====================================
+
+An LLR is ln(P(bit = 0) / P(bit = 1)), so a positive value favours 0. Input LLRs span −64 to
++63. Output LLRs span −63 to +63.
+
+Amplitude labels
+~~~~~~~~~~~~~~~~
+
+Amplitude index j = 0..3 stands for the magnitudes 1, 3, 5 and 7. The two amplitude bits follow
+the Gray labels that the DSP's mapper and demapper use.
+
+.. table:: Amplitude labels
+
+   ===== ========= ========== ========== ==============
+   j     magnitude bit 1      bit 0      default energy
+   ===== ========= ========== ========== ==============
+   0     1         0          0          0
+   1     3         0          1          1
+   2     5         1          1          3
+   3     7         1          0          6
+   ===== ========= ========== ========== ==============
+
+Trellis
+-------
+
+The state is the accumulated energy s, 0 to 31. Amplitude j adds the energy E_j, where E_0 is 0
+by the definition of the unit and E_1 to E_3 come from the configuration (3 bits each, so at most
+7). A block of 32 amplitudes is legal when its energy is at most the bound B (0 to 31).
+
+Forward validity V_k is a 32-bit vector. V_0 holds state 0 alone, and V_k+1(s) is set when
+s ≤ B and V_k(s − E_j) is set for some j with s − E_j ≥ 0. Every state up to B is valid in the
+backward direction, because E_0 is 0.
+
+Scaling
+~~~~~~~
+
+The amplitude-bit LLRs are scaled before the trellis. The scale field c is 5 bits, unsigned, in
+units of 1/8 (c = 8 is a gain of 1). For an input LLR x, with the product p = x · c,
+
+   L = sign(p) · floor((|p| + 4) / 8), then saturated to ±S,
+
+which rounds half away from zero. S is 14 (derivation below). An erased amplitude has x = 0 for
+all three LLRs. The sign LLR is not scaled.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+With L1 and L0 the scaled LLRs of amplitude bits 1 and 0 at step k, the branch metric of amplitude
+j is
+
+   γ_k(j) = −(b1(j) · L1 + b0(j) · L0),
+
+so γ(0) = 0, γ(1) = −L0, γ(2) = −L1 − L0 and γ(3) = −L1. A branch metric lies in ±2S, which fits
+6 bits. Dropping the common term (L1 + L0)/2 of the usual max-log form leaves every difference
+unchanged.
+
+Recursions
+~~~~~~~~~~
+
+State metrics are 8-bit and modulo-normalized. Sums wrap modulo 256, and a compare of a and b
+takes the sign of the 8-bit difference: a ≥ b when (a − b) mod 256 < 128.
+
+.. table:: Recursions
+
+   ========= ==============================================================================
+   pass      rule
+   ========= ==============================================================================
+   forward   α_0(0) = 0, and only state 0 is valid. α_k+1(s) = max over j of
+             α_k(s − E_j) + γ_k(j), over j with V_k(s − E_j) set, for s ≤ B.
+   backward  β_32(s) = 0 for s ≤ B. β_k(s) = max over j of β_k+1(s + E_j) + γ_k(j),
+             over j with s + E_j ≤ B.
+   ========= ==============================================================================
+
+A state with no valid candidate is invalid, and its metric is never used. The metric of an
+invalid state is not specified. Ties need no rule, because the selected value is the same.
+
+The modulo compare is exact while the valid operands of one compare-select differ by less than
+128 in true (unwrapped) value. Under that bound the modulo order is a total order on the operands,
+so a tree of pairwise compares and a full 4-way compare give the same result. The reference model
+asserts the bound at every compare. The RTL asserts at every compare-select that the selected value
+is not less, in modulo order, than any valid operand, which fails when the bound is broken.
+
+Saturation bound S
+~~~~~~~~~~~~~~~~~~
+
+The operands of one compare-select are the best paths into one state that differ in their last
+amplitude. Their prefixes differ in energy by at most E_max = 7, and every amplitude that one path
+changes to reach the other moves the metric by at most 2S. The design takes the rule
+(E_max + 2) · S ≤ 127, which gives S = 14. The rule is not proved for every energy table. The
+reference model checks the bound with exact metrics at every compare of every test, and an
+adversarial search over energy tables and LLR patterns (``model/search_bound.py``) reports the
+largest operand difference that it finds.
+
+Posterior
+~~~~~~~~~
+
+The posterior never compares 8-bit metrics across distant states, because the spread over all 32
+states can exceed 127 (every LLR at magnitude 6 gives α_31(31) − α_31(0) = 186). It unwraps
+α_k and β_k+1 into wide values first.
+
+* Â(0) = 0, and for every other state s with V_k(s) set, Â(s) = Â(p) + d, where p is the
+  largest valid state below s and d is α_k(s) − α_k(p) read as a signed 8-bit number. Valid
+  states lie at most E_max apart, because removing the largest term of a sum for s leaves a valid
+  state, so p lies between s − 7 and s − 1.
+* B̂(0) = 0, and for 1 ≤ s ≤ B, B̂(s) = B̂(s − 1) + d, with d = β_k+1(s) − β_k+1(s − 1) read as a
+  signed 8-bit number.
+* For every j and every s with V_k(s) set and s + E_j ≤ B, the sum is
+  Â(s) + B̂(s + E_j) + γ_k(j). P_k(j) is the largest of these sums, and is empty when no s
+  qualifies.
+
+Wide values and sums are 13-bit two's complement in the RTL. The model asserts that each
+8-bit difference equals the true difference and that every wide value fits 13 bits.
+
+P_k(0) is never empty, because every forward-valid state is at most B and so pairs with itself under j = 0. The bit LLRs are
+
+   LLR(bit 1) = max(P(0), P(1)) − max(P(2), P(3)),
+   LLR(bit 0) = max(P(0), P(3)) − max(P(1), P(2)),
+
+where an empty P is left out. When both terms on the right are empty the LLR is +63. Each LLR
+is then saturated to ±63. The sign LLR leaves as it came in, with −64 saturated to −63.
+
+Schedule and latency
+--------------------
+
+A pair is two blocks, A and B, carried on each lane as 64 consecutive words A0 B0 A1 B1 … A31 B31.
+Lane 0 feeds engine 0 and lane 1 feeds engine 1, so the macro takes and returns two amplitudes
+per cycle. Engines run in lockstep. Cycle numbers below count rising edges of ``clk``: a word is
+in cycle n when the macro samples it at edge n, and an output is in cycle m when the decoder
+samples it at edge m.
+
+Each recursion is a two-stage loop. Stage 1 shifts the metric vector by E_1, E_2 and E_3 (three
+mux levels), adds the branch metrics and registers the 128 candidates with their validity. Stage 2
+makes the 4-way compare-select and registers the 32 new metrics. Blocks A and B alternate between
+the stages, so a state metric returns to stage 1 exactly two cycles after it left. Every path in
+the loop is a single-cycle path.
+
+.. table:: Pair schedule, for a pair whose first word is in cycle 0
+
+   =================================== ===================================================
+   cycles                              activity
+   =================================== ===================================================
+   0 to 63                             words enter at the west edge
+   W to W + 63                         forward recursion; α_k, V_k and the three LLRs of
+                                       each word written at address {pair parity, block, k}
+   W + 64 to W + 127                   backward recursion and posterior read the pair in
+                                       reverse step order, A31 B31 A30 … A0 B0
+   88 to 151                           LLRs leave at the east edge, in the same order
+   =================================== ===================================================
+
+W is fixed by the input stage's depth. The backward read of a word must follow its write by at
+least one cycle, and must come before pair p+2 writes the same address. With the write of word n
+(n = 2k + block) in cycle W + n and its read in cycle R + 63 − n', where the read order is
+reversed, the window is W + 63 ≤ R ≤ W + 65. The design reads at R = W + 64, one cycle from each
+edge of the window, so a stream of back-to-back pairs reads step 0 two cycles before pair p+2
+overwrites it. Any delay added to meet the latency goes after the posterior, never between the
+passes.
+
+The latency L from a pair's first word in to its first LLR out is exactly 88 cycles, for every
+pair, configuration and error case. Output word n of a pair (n = 0..63) is in cycle u + 88 + n,
+where u is the cycle of the pair's first word, and carries step 31 − floor(n / 2) of block A
+(n even) or B (n odd).
+
+A new pair may start in any cycle after the previous pair's 64th word, including the next cycle.
+Gaps between pairs are allowed and stop the engines' clocks. No step of the schedule depends on
+data, configuration or errors.
+
+Configuration
+-------------
+
+A configuration packet is one word with ``in_valid`` and ``in_cfg`` high. It carries a complete
+set: the energy table, the bound and the scale.
+
+.. table:: Configuration packet (``in_llr``)
+
+   ========= ========= ======================================== =========
+   bits      field     meaning                                  default
+   ========= ========= ======================================== =========
+   41 to 34  key       must be 0xC3                             
+   33 to 19  reserved  must be zero                             
+   18 to 14  scale     c, in units of 1/8, must not be zero     8
+   13 to 9   bound     B, 0 to 31                               31
+   8 to 6    E_3       energy of amplitude 7                    6
+   5 to 3    E_2       energy of amplitude 5                    3
+   2 to 0    E_1       energy of amplitude 3                    1
+   ========= ========= ======================================== =========
+
+The parser rejects a packet when any of these holds:
+
+* the key is not 0xC3,
+* a reserved bit is set,
+* the scale is zero,
+* ``in_first`` is high in the same word,
+* the word falls inside a pair (word positions 1 to 63).
+
+A rejected packet is dropped, both sets keep their contents, and ``out_cfg_err`` is high for one
+cycle, in cycle t + 4 for a packet in cycle t. Fields that their width already limits (energies,
+bound) get no range check.
+
+An accepted packet loads the shadow set. A later packet overwrites it whole. ``dec_frame_start``
+in cycle t copies the shadow set into the active set. The commit takes the packets accepted in
+cycles up to t − 1. A packet in cycle t or later waits for the next strobe.
+
+Each pair takes the active set in force at its first word and keeps it through the input stage,
+both recursions and the posterior, because pair p's backward pass still runs when pair p+2 takes
+its set. A strobe in cycle t applies to every pair whose first word is in cycle t + 4 or later.
+A pair whose first word is in cycle t + 3 or earlier uses the previous set.
+
+The decoder's frame timing decides when a new set must apply. Because the set is taken at the
+pair's input, the decoder must strobe against the input stream, not against its own frame start
+at the output: after the last first word of the old frame and at least four cycles before the
+first word of the new frame. A strobe at the decoder's own frame start would arrive L cycles too
+late, and the first pairs of the new frame would use the old set.
+
+Errors
+------
+
+A pair is 64 consecutive word positions that begin with a word that has ``in_valid`` and
+``in_first`` high and ``in_cfg`` low, outside a pair. The schedule never stops.
+
+.. table:: Protocol errors
+
+   ============================================ ===============================================
+   case                                         outcome
+   ============================================ ===============================================
+   ``in_valid`` low at position 1 to 63         the amplitude on both lanes is an erasure, the
+                                                pair completes on time and is marked
+   ``in_first`` high at position 1 to 63        the word is an erasure, no new pair starts, and
+                                                the pair is marked
+   ``in_cfg`` high at position 1 to 63          the word is an erasure, the pair is marked, and
+                                                the packet is rejected
+   ``in_first`` and ``in_cfg`` outside a pair   the packet is rejected and no pair starts
+   data word outside a pair                     dropped, with no flag
+   ============================================ ===============================================
+
+A marked pair has ``out_err`` high on all 64 of its output words. An erasure has all three LLRs
+zero.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer of flops with
+asynchronous clear. Two ordinary flops follow, and every synchronous reset and clock-gate enable
+comes from the second. Assertion therefore also passes through two flops clocked by ``clk``, and no
+register or clock gate sees an edge of ``rst_n`` that is unrelated to the clock. The reset resets
+all control state. Datapath registers and SRAM contents are not reset, and no output depends on
+them before they are written.
+
+.. table:: Reset timing
+
+   ========================================== =============================================
+   event                                      cycle
+   ========================================== =============================================
+   ``rst_n`` falls between edges a − 1 and a  internal reset acts at edge a + 2; outputs are
+                                              low from cycle a + 3 (one cycle later if the
+                                              fall is within a setup time of edge a)
+   minimum low time                           3 rising edges of ``clk``
+   ``rst_n`` is first sampled high at edge r  the first word is accepted in cycle r + 4
+   ========================================== =============================================
+
+While the internal reset is active ``out_valid``, ``out_first``, ``out_err`` and ``out_cfg_err``
+are low, and no input word or strobe is accepted. A reset with the clock stopped is held by the
+synchronizer and takes effect at the third edge after the clock restarts.
+
+A reset in mid-traffic discards every pair in flight. Output words stop in the cycle given above,
+so the decoder sees a truncated pair and must drop it. The shadow and active sets return to their
+defaults, and a packet that arrives before the internal reset ends is lost. The first pair after
+the reset may start in cycle r + 4 and is processed normally.
+
+Scan and test
+-------------
+
+Every flop except the two synchronizer flops is a scan flop, in eight chains from ``scan_in`` on
+the west edge to ``scan_out`` on the east edge. The chains are inserted after the floorplan, so the
+RTL ties ``scan_out`` low. In functional operation ``scan_en`` must be low. ``rst_n`` must be high
+during scan shift and capture. Clock gates take ``scan_en`` as their test enable.
