@@ -1,0 +1,81 @@
+Floorplan, clocking and power
+=============================
+
+The macro is laid out along its data flow, west to east. Demapper words enter at the west edge,
+pass the input stage and the two engines, and leave as LLRs at the east edge, where the decoder
+sits across the DSP's lane column.
+
+Outline
+-------
+
+The core is sized at 54% utilization, counted as the synthesized standard-cell area with every
+flop at its scan-flop area, plus the macro area, over the core area. The core is a 1.5:1
+rectangle, wider east-west, and its height is rounded up to an even number of 0.27 µm rows so that
+the two halves mirror on a row boundary. The flow computes the outline from the synthesis report
+and prints the derivation (``flow/floorplan.tcl``). The outline is frozen at RTL freeze.
+
+Placement of units
+------------------
+
+.. table:: Regions
+
+   ================================ ==============================================================
+   region                           contents
+   ================================ ==============================================================
+   west strip                       input port registers, scaling, parser
+   north half                       engine 0 (lane 0)
+   south half                       engine 1 (lane 1), mirrored about the horizontal centre line
+   outer edge of each half          the four α SRAMs in a row, pins facing west, channels of at
+                                    least 6 µm (R0 in the north, MX in the south)
+   west of each half                LLR SRAM and the forward recursion
+   centre side of the α row         backward recursion, with the posterior to its east
+   east strip                       output registers within 10 µm of the pins, the
+                                    ``dec_frame_start`` capture register
+   ================================ ==============================================================
+
+A channel between two SRAMs carries about 209 nets and the hold buffers of the SRAM inputs. Every
+SRAM input has 50 ps of hold at every corner, so each needs four or five buffers.
+
+Pins
+----
+
+Lane 0 pins lie on the northern half of the west and east edges and lane 1 pins on the southern
+half, so that each lane runs straight through its engine. ``clk``, ``rst_n`` and ``scan_en`` enter
+at the middle of the west edge. Scan inputs are on the west edge and scan outputs on the east
+edge.
+
+Clocking
+--------
+
+There is one clock, ``clk``. Clock gates (ICG cells, test enable on ``scan_en``) stop each engine's
+forward, backward and posterior banks between pairs, and a fourth gate clocks the configuration
+registers. The tree uses LVT buffers. The SRAM clock pins are taken off the tree builder's macro
+tree and hung on the register tree, so the SRAMs are clocked with their registers. Registers on
+port paths must lie within 30 ps of the mean arrival.
+
+.. table:: Timing budgets at SS, 0.63 V, 100 C
+
+   ============================= ========= ==========================================================
+   budget                        value     derivation
+   ============================= ========= ==========================================================
+   period                        888 ps    1/1.125 GHz, rounded down
+   ACS stage, logic and wire     700 ps    888 − 27 uncertainty − 77 to 124 clock-to-Q − 30 setup −
+                                           5% derate
+   west input to first register  461 ps    888 − 400 − 27
+   east register to pin          283 ps    888 − 578 − 27, clock-to-Q included
+   SRAM read to register         560 ps    888 − 27 − 240 (218 ps clock-to-data with 10% derate)
+                                           − setup
+   ============================= ========= ==========================================================
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9 mesh. M5 straps cross
+the SRAMs to reach their M4 supply pins. The DSP feeds the macro from bumps above M9 on a 50 µm
+pitch for each rail. The IR analysis takes each bump pad's footprint on the M9 straps as its
+sources, and a bump row of each rail lies over each α row. Each SRAM counts 3 mW. The static drop
+must stay within 3% of the supply (21 mV at 0.7 V) on each rail.
+
+Copies of the macro abut on the DSP at 177 µm by 118 µm or so, which is not a multiple of the bump
+pitch, so most copies see the bump pattern shifted. The IR analysis is therefore repeated with the
+pattern shifted across a full pitch in x and y, and the mesh is sized for the worst offset.
