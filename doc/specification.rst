@@ -67,7 +67,7 @@ units of 1/8 (c = 8 is a gain of 1). For an input LLR x, with the product p = x 
 
    L = sign(p) · floor((|p| + 4) / 8), then saturated to ±S,
 
-which rounds half away from zero. S is 14 (derivation below). An erased amplitude has x = 0 for
+which rounds half away from zero. S is 7 (derivation below). An erased amplitude has x = 0 for
 all three LLRs. The sign LLR is not scaled.
 
 Branch metrics
@@ -113,11 +113,12 @@ Saturation bound S
 
 The operands of one compare-select are the best paths into one state that differ in their last
 amplitude. Their prefixes differ in energy by at most E_max = 7, and every amplitude that one path
-changes to reach the other moves the metric by at most 2S. The design takes the rule
-(E_max + 2) · S ≤ 127, which gives S = 14. The rule is not proved for every energy table. The
-reference model checks the bound with exact metrics at every compare of every test, and an
-adversarial search over energy tables and LLR patterns (``model/search_bound.py``) reports the
-largest operand difference that it finds.
+changes to reach the other moves the metric by at most 2S. With a table that holds an energy of 1,
+a shift of 7 can take seven changed amplitudes besides the last one, so the operands can differ by
+up to (7 + 1) · 2S = 16S. The design needs 16S ≤ 127, so S is 7. A random search over all 512
+energy tables at bounds 20 and 31 (``model/search_bound.py``) found at most 15S, with tables such
+as (7, 1, 1). The reference model checks the bound with exact metrics at every compare of every
+test.
 
 Posterior
 ~~~~~~~~~

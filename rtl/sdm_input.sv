@@ -30,7 +30,7 @@ module sdm_input (
   output logic [4:0]      bound
 );
 
-  localparam int SATURATION = 14;
+  localparam int SATURATION = 7;
 
   logic [5:0]       position;
   logic             in_pair;
