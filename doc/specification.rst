@@ -137,16 +137,17 @@ states can exceed 127 (every LLR at magnitude 6 gives α_31(31) − α_31(0) = 1
   Â(s) + B̂(s + E_j) + γ_k(j). P_k(j) is the largest of these sums, and is empty when no s
   qualifies.
 
-Wide values and sums are 13-bit two's complement in the RTL. The model asserts that each
-8-bit difference equals the true difference and that every wide value fits 13 bits.
+The RTL never forms the full wide values. Its maximum trees carry each group's best sum relative
+to the modulo crossings before the group, which is exact for every input. The model asserts that
+each 8-bit difference equals the true difference and that every wide value fits 13 bits.
 
 P_k(0) is never empty, because every forward-valid state is at most B and so pairs with itself under j = 0. The bit LLRs are
 
    LLR(bit 1) = max(P(0), P(1)) − max(P(2), P(3)),
    LLR(bit 0) = max(P(0), P(3)) − max(P(1), P(2)),
 
-where an empty P is left out. When both terms on the right are empty the LLR is +63. Each LLR
-is then saturated to ±63. The sign LLR leaves as it came in, with −64 saturated to −63.
+where an empty P is left out of its maximum. The first maximum always holds P(0). When both
+posteriors of the second maximum are empty, the LLR is +63. Each LLR is then saturated to ±63. The sign LLR leaves as it came in, with −64 saturated to −63.
 
 Schedule and latency
 --------------------
