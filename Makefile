@@ -1,0 +1,94 @@
+# Childers-SDM build
+
+THREADS ?= 8
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+
+RESULTS := $(BUILD_DIR)
+SUMS := $(RESULTS)/sums
+LOGS := $(RESULTS)/logs
+SDC_FILES := constraints/sdm_func.sdc
+
+export SDM_RESULTS := $(RESULTS)
+export SDM_NETLIST := $(SYNTH_NETLIST)
+export SDM_SDC := $(SDC_FILES)
+export SDM_THREADS := $(THREADS)
+
+LAYOUT = $(PNR) -exit -threads $(THREADS)
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+# Stage inputs
+# A stage reruns when the content of its inputs changes: its scripts, the settings of its own
+# arrays in flow/settings.tcl, the constraints and the sum of the stage before it.
+COMMON := flow/setup.tcl $(SDC_FILES)
+floorplan_FILES := flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(SYNTH_NETLIST)
+floorplan_SETTINGS := kit floorplan pins power scan clock
+place_FILES := flow/place.tcl flow/scan.tcl
+place_SETTINGS := kit place scan repair clock
+clock_FILES := flow/clock.tcl
+clock_SETTINGS := kit clock repair
+route_FILES := flow/route.tcl
+route_SETTINGS := kit clock repair route
+eco_FILES := flow/eco.tcl
+eco_SETTINGS := kit clock eco
+finish_FILES := flow/finish.tcl
+finish_SETTINGS := kit clock finish
+
+STAGES := floorplan place clock route eco finish
+previous_place := floorplan
+previous_clock := place
+previous_route := clock
+previous_eco := route
+previous_finish := eco
+database_floorplan := 1_floorplan
+database_place := 4_place
+database_clock := 5_clock
+database_route := 7_route
+database_eco := 8_eco
+database_finish := 9_final
+
+# Write a stage's sum, and touch it only when the sum changes
+define stage_rules
+$(SUMS)/$(1).sum: $$($(1)_FILES) $(COMMON) $(if $(2),$(SUMS)/$(2).sum) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$($(1)_FILES) $(COMMON) $(if $(2),$(SUMS)/$(2).sum); \
+	   grep -E '^set ($(subst $(space),|,$(strip $($(1)_SETTINGS))))\(' flow/settings.tcl | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+
+$(RESULTS)/$(database_$(1)).odb: $(SUMS)/$(1).sum $(if $(2),| $(RESULTS)/$(database_$(2)).odb)
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	set -o pipefail; $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+
+.PHONY: $(1)
+$(1): $(RESULTS)/$(database_$(1)).odb
+endef
+empty :=
+space := $(empty) $(empty)
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage),$(previous_$(stage)))))
+
+# Floorplan and scan check on the placed design
+.PHONY: check
+check: $(RESULTS)/4_place.odb
+	$(LAYOUT) scripts/check_floorplan.tcl
+
+# Layout pictures of the placed and the final design
+$(RESULTS)/%.png: $(RESULTS)/%.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash scripts/picture.tcl
+
+.PHONY: picture
+picture: $(RESULTS)/4_place.png $(RESULTS)/9_final.png
+
+# GDS of the final design, merged with the cells' layouts
+$(RESULTS)/sdm.gds: $(RESULTS)/9_final.odb scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(RESULTS)/9_final.def -rd gds_file=$@
+
+.PHONY: gds
+gds: $(RESULTS)/sdm.gds
+
+.PHONY: FORCE
+FORCE:

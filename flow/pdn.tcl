@@ -1,0 +1,43 @@
+# Power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc add_straps {grid layer} {
+  lassign $::power([string tolower $layer]) width pitch offset
+  add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset
+}
+
+# Build the core grid
+# The M8 and M9 mesh spreads the bump current over the block. At 3 to 5 W/mm2 the core draws up
+# to about 0.2 A a rail, so each rail has a 1.6 um strap every 8 um on both layers. The M9 straps
+# are the block's supply pins, where the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $power(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $power(rail_width) -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+  add_straps core $layer
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Set via pitches above M6
+# The grid's default via arrays break the kit's cut spacing from V6 up, so each connection above
+# M6 gets an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $power(m6_m7_cut_pitch)
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $power(m7_m8_cut_pitch)
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $power(m8_m9_cut_pitch)
+
+# Strap the SRAMs
+# The SRAM supply pins are M4 bars across the macro. M5 straps cross each macro and drop onto them,
+# and the core's M6 straps pick the M5 straps up.
+define_pdn_grid -name sram -macro -cells $kit(sram) -voltage_domains CORE -halo $floorplan(halo)
+lassign $power(m5) width pitch
+add_pdn_stripe -grid sram -layer M5 -width $width -pitch $pitch -offset [expr {$pitch / 2}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen

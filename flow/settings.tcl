@@ -1,0 +1,96 @@
+# Layout settings by stage
+
+# Kit
+set kit(dir) $::env(FLOW_HOME)/platforms/asap7
+set kit(site) asap7sc7p5t
+set kit(row_height) 0.27
+set kit(site_width) 0.054
+set kit(vt_main) L
+set kit(vt_fast) SL
+set kit(corners) {slow fast}
+set kit(corner_slow) SS
+set kit(corner_fast) FF
+set kit(tap) TAPCELL_ASAP7_75t_R
+set kit(tie_low) TIELOx1_ASAP7_75t_L/L
+set kit(tie_high) TIEHIx1_ASAP7_75t_L/H
+set kit(sram) fakeregfile_128x64
+set kit(sram_clock_pins) {rclk wclk}
+set kit(slvt_share) 0.25
+set kit(m8_resistance) 8.4e-3
+set kit(m9_resistance) 8.9e-3
+
+# Cells that repair must not add. DFFHQx4 has no scan twin, the R flavour is there only for the
+# port driver that the constraints name, and the small drive strengths are barred as in the kit's
+# own flow. The hold buffers carry the same xp suffix and are freed again for the SRAM inputs.
+set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG* *_ASAP7_75t_R}
+set kit(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Floorplan
+set floorplan(utilization) 0.54
+set floorplan(aspect) 1.5
+set floorplan(margin) 1.08
+set floorplan(channel) 8.0
+set floorplan(halo) 1.08
+set floorplan(tap_distance) 25
+set floorplan(port_strip) 6.0
+set floorplan(port_window) 4.0
+
+# Units that set the SRAM row, with the planned cell counts that stand in for a missing match
+set floorplan(west_units) {*u_input* *u_parser*}
+set floorplan(forward_units) {*u_forward*}
+set floorplan(posterior_units) {*u_posterior*}
+set floorplan(engines) {*u_engine_0* *u_engine_1*}
+set floorplan(alpha_ram) {*u_alpha_ram_%d*}
+set floorplan(llr_ram) {*u_llr_ram*}
+set floorplan(planned_west) 2100
+set floorplan(planned_forward) 9000
+set floorplan(planned_posterior) 7500
+set floorplan(planned_total) 55000
+
+# Pins
+set pins(horizontal_layer) M4
+set pins(vertical_layer) M5
+set pins(middle_span) 6.0
+
+# Power grid
+set power(rail_width) 0.018
+set power(m5) {0.12 2.16 1.5}
+set power(m6) {0.288 4.32 1.504}
+set power(m7) {0.544 10.8 2.0}
+set power(m8) {1.6 8.0 2.0}
+set power(m9) {1.6 8.0 2.0}
+set power(m6_m7_cut_pitch) {0.34 0.08}
+set power(m7_m8_cut_pitch) 0.08
+set power(m8_m9_cut_pitch) 0.114
+
+# Placement
+set place(density) 0.62
+set place(seed) 1
+
+# Scan
+set scan(chains) 8
+set scan(column) 3.0
+
+# Clock tree
+set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock(root_buffer) BUFx16f_ASAP7_75t_L
+set clock(wire_layer) M5
+set clock(max_skew) 30
+set clock(port_window) 30
+set clock(port_inputs) {in_* dec_*}
+set clock(port_outputs) {out_*}
+
+# Timing repair
+set repair(setup_margin) 5
+set repair(hold_margin) 5
+
+# Routing
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(adjustment) 0.25
+
+# Engineering change scripts, sourced in order on the routed design
+set eco(scripts) {}
+
+# Fill, in every flavour so that each gap matches the implant of its neighbours
+set finish(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

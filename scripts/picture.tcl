@@ -1,0 +1,31 @@
+# Layout picture
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+puts "picture: reading $::env(PICTURE_DEF)"
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit_dir/lef/fakeregfile_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+proc draw_picture {} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  # Hide the supply mesh, which covers everything below it
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  save_image -resolution [expr {$width / 1600.0}] $::env(PICTURE_PNG)
+}
+
+gui::show draw_picture false
+puts "picture: wrote $::env(PICTURE_PNG)"
