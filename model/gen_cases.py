@@ -1,0 +1,564 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from sdm_model import LABELS, LATENCY, PAIR_WORDS, STEPS, Config, pack_llr, simulate
+
+GENERATOR = "model/gen_cases.py"
+CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Control field bits, shared with tb/sdm_tb.sv
+RST_N = 1 << 0
+VALID = 1 << 1
+FIRST = 1 << 2
+CFG = 1 << 3
+STROBE = 1 << 4
+CHECK = 1 << 5
+PAIR_START = 1 << 6
+WINDOW = 1 << 7
+CLOCK_STOP = 1 << 8
+END = 1 << 9
+
+MAX_CYCLES = 16384
+REDRAWS = 12
+
+
+def clip_llr(value):
+    return int(np.clip(np.rint(value), -64, 63))
+
+
+def legal_amplitudes(rng, config, weight=0.35):
+    """32 amplitude indices whose energy stays within the bound."""
+    energy = config.energies
+    left = config.bound
+    chosen = []
+    for _ in range(STEPS):
+        allowed = [j for j in range(4) if energy[j] <= left]
+        odds = np.array([np.exp(-weight * energy[j]) for j in allowed])
+        j = int(rng.choice(allowed, p=odds / odds.sum()))
+        chosen.append(j)
+        left -= energy[j]
+    return list(rng.permutation(chosen))
+
+
+def channel_block(rng, amplitudes, mean, spread):
+    """(sign, bit 1, bit 0) LLRs that point to the sent bits with Gaussian noise."""
+    block = []
+    for j in amplitudes:
+        fields = [rng.choice([-1, 1]) * mean + rng.normal(0, spread)]
+        for bit in LABELS[j]:
+            fields.append((1 - 2 * bit) * mean + rng.normal(0, spread))
+        block.append(tuple(clip_llr(value) for value in fields))
+    return block
+
+
+def pointing_block(amplitudes, magnitude, sign=0):
+    return [(sign, *((1 - 2 * bit) * magnitude for bit in LABELS[j])) for j in amplitudes]
+
+
+def interleave(blocks):
+    """Input words of a pair from blocks[lane][block] lists of 32 triples."""
+    return [pack_llr([blocks[lane][n % 2][n // 2] for lane in range(2)])
+            for n in range(PAIR_WORDS)]
+
+
+class Stream:
+    """Per-cycle stimulus under construction. Row n is sampled at edge n."""
+
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.seed = seed
+        self.summary = summary
+        self.rng = np.random.default_rng(seed)
+        self.rows = []
+        self.strobes = set()
+        self.fixed = set()
+        self.window = None
+        self.style = {}
+
+    @property
+    def cycle(self):
+        return len(self.rows)
+
+    def add(self, rst_n=1, valid=0, first=0, cfg=0, llr=None, stop=0):
+        if llr is None:
+            llr = int(self.rng.integers(0, 1 << 42))
+        self.rows.append(dict(rst_n=rst_n, valid=valid, first=first, cfg=cfg,
+                              llr=llr, stop=stop))
+        return self.cycle - 1
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.add()
+
+    def strobe(self, cycle=None):
+        self.strobes.add(self.cycle if cycle is None else cycle)
+
+    def reset(self, edges=3, stop=False, busy=False):
+        """Hold rst_n low for a number of edges; returns the first accepted cycle."""
+        for index in range(edges):
+            self.add(rst_n=0, valid=int(busy), stop=int(stop and index == 0))
+        return self.cycle + 4
+
+    def idle_until(self, cycle):
+        while self.cycle < cycle:
+            self.idle()
+
+    def packet(self, config, key=0xC3, reserved=0, first=0):
+        return self.add(valid=1, cfg=1, first=first, llr=config.packet(key, reserved))
+
+    def configure(self, config):
+        """Load and commit a set; the next pair may start in the returned cycle."""
+        self.packet(config)
+        self.strobe()
+        self.idle(4)
+        return self.cycle
+
+    def data(self, count=1):
+        for _ in range(count):
+            self.add(valid=1)
+
+    def pair(self, errors=None, words=None, length=PAIR_WORDS, style=None):
+        """A pair; errors maps a position to gap, first, cfg or cfg_first."""
+        errors = errors or {}
+        start = self.cycle
+        for position in range(length):
+            kind = errors.get(position)
+            word = None if words is None else words[position]
+            if kind is None:
+                self.add(valid=1, first=int(position == 0), llr=word)
+            elif kind == "gap":
+                self.add(valid=0)
+            elif kind == "first":
+                self.add(valid=1, first=1)
+            elif kind in ("cfg", "cfg_first"):
+                self.add(valid=1, cfg=1, first=int(kind == "cfg_first"),
+                         llr=Config(2, 4, 7, 30, 3).packet())
+            else:
+                raise ValueError(kind)
+        if words is not None:
+            self.fixed.add(start)
+        if style is not None:
+            self.style[start] = style
+        return start
+
+    def pairs(self, count, **options):
+        return [self.pair(**options) for _ in range(count)]
+
+    # Expected outputs
+    def arrays(self):
+        rows = self.rows
+        strobe = [int(n in self.strobes) for n in range(len(rows))]
+        return ([r["rst_n"] for r in rows], [r["valid"] for r in rows],
+                [r["first"] for r in rows], [r["cfg"] for r in rows],
+                [r["llr"] for r in rows], strobe)
+
+    def fill(self, start, config, scale_down, length=PAIR_WORDS):
+        mean, spread = self.style.get(start, (16.0, 8.0))
+        mean *= scale_down
+        spread *= scale_down
+        blocks = [[channel_block(self.rng, legal_amplitudes(self.rng, config), mean, spread)
+                   for _ in range(2)] for _ in range(2)]
+        for position, word in enumerate(interleave(blocks)[:length]):
+            row = self.rows[start + position]
+            if row["valid"] and not row["cfg"] and row["rst_n"]:
+                row["llr"] = word
+
+    def expect(self):
+        """Fill pair data, redraw pairs that break the operand bound, and simulate."""
+        while max(self.strobes, default=-1) >= self.cycle:
+            self.idle()
+        expected = simulate(*self.arrays(), strict=False)
+        for pair in expected.started:
+            if pair.start not in self.fixed:
+                self.fill(pair.start, pair.config, 1.0, len(pair.words))
+        factor = {}
+        for _ in range(REDRAWS):
+            expected = simulate(*self.arrays(), strict=False)
+            faulty = [(pair, faults) for pair, (_, _, faults)
+                      in zip(expected.pairs, expected.stats) if faults]
+            if not faulty:
+                break
+            for pair, faults in faulty:
+                if pair.start in self.fixed:
+                    sys.exit(f"{self.name}: directed pair at cycle {pair.start} "
+                             f"breaks the bound: {faults[0]}")
+                factor[pair.start] = factor.get(pair.start, 1.0) * 0.6
+                self.fill(pair.start, pair.config, factor[pair.start])
+        self.redrawn = len(factor)
+        return simulate(*self.arrays(), strict=True)
+
+    def write(self, folder):
+        expected = self.expect()
+        cycles = self.cycle
+        if cycles >= MAX_CYCLES:
+            sys.exit(f"{self.name}: {cycles} cycles exceed the testbench's {MAX_CYCLES}")
+        rst_n, valid, first, cfg, llr, strobe = self.arrays()
+        lines = [f"// Generated by {GENERATOR} from the reference model; do not edit.",
+                 f"// Case {self.name}, seed {self.seed}, {cycles} cycles: {self.summary}",
+                 "// Columns: control, in_llr, expected flags, expected out_llr.",
+                 "// Control bits: 0 rst_n, 1 in_valid, 2 in_first, 3 in_cfg, "
+                 "4 dec_frame_start, 5 check, 6 pair start, 7 steady window, "
+                 "8 clock stopped before the edge, 9 end.",
+                 "// Expected flags: 0 out_valid, 1 out_first, 2 out_err, 3 out_cfg_err."]
+        for n in range(cycles):
+            control = (RST_N * rst_n[n] | VALID * valid[n] | FIRST * first[n] | CFG * cfg[n]
+                       | STROBE * strobe[n] | CHECK * int(expected.check[n])
+                       | PAIR_START * int(expected.pair_start[n])
+                       | CLOCK_STOP * self.rows[n]["stop"])
+            if self.window and self.window[0] <= n <= self.window[1]:
+                control |= WINDOW
+            flags = (int(expected.out_valid[n]) | 2 * int(expected.out_first[n])
+                     | 4 * int(expected.out_err[n]) | 8 * int(expected.out_cfg_err[n]))
+            lines.append(f"{control:03x} {llr[n]:011x} {flags:x} {expected.out_llr[n]:011x}")
+        lines.append(f"{END | RST_N:03x} {0:011x} 0 {0:011x}")
+        (folder / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+        pairs = int(expected.pair_start.sum())
+        print(f"{self.name}: {cycles} cycles, {pairs} pairs out, "
+              f"{len(expected.started)} started, {int(expected.out_cfg_err.sum())} rejected "
+              f"packets seen, {len(expected.reset_edges)} reset edges, "
+              f"{self.redrawn} pairs redrawn for the bound", flush=True)
+        return cycles, pairs
+
+
+def random_config(rng):
+    return Config(int(rng.integers(0, 8)), int(rng.integers(0, 8)), int(rng.integers(0, 8)),
+                  int(rng.integers(0, 32)), int(rng.integers(1, 32)))
+
+
+def start(stream, edges=3):
+    """Power-up reset; returns the first cycle in which a word is accepted."""
+    first = stream.reset(edges)
+    stream.idle_until(first)
+    return first
+
+
+# Cases
+def workload():
+    stream = Stream("workload", 1, "back-to-back pairs of legal blocks on both lanes")
+    start(stream)
+    stream.configure(Config(1, 3, 6, 28, 4))
+    starts = stream.pairs(40, style=(12.0, 7.0))
+    stream.idle(LATENCY + 4)
+    stream.window = (starts[0] + LATENCY, starts[-1] + LATENCY + PAIR_WORDS - 1)
+    return stream
+
+
+def config_sweep():
+    stream = Stream("config_sweep", 2, "a set committed at every word position of a pair")
+    start(stream)
+    rng = stream.rng
+
+    # One packet in a single gap cycle, then two pairs with the strobe at word q
+    for q in range(PAIR_WORDS):
+        stream.packet(random_config(rng))
+        first = stream.pair()
+        stream.strobe(first + q)
+        stream.pair()
+
+    # Three strictly back-to-back pairs around the t+3 and t+4 edges
+    for q in (0, 3, 4, 59, 60, 61, 63):
+        stream.packet(random_config(rng))
+        stream.idle()
+        first = stream.pair()
+        stream.strobe(first + q)
+        stream.pairs(2)
+    stream.idle(LATENCY + 4)
+    return stream
+
+
+def extremes():
+    stream = Stream("extremes", 3, "bounds, energy tables, scales and LLRs at their limits")
+    start(stream)
+    rng = stream.rng
+
+    # R1 block and Gray-label block under the default set
+    r1 = [1] * 8 + [0] + [1] * 23
+    gray = [2 if step % 3 == 0 and step < 30 else 0 for step in range(STEPS)]
+    r1_block = pointing_block(r1, 6, sign=-64)
+    gray_block = pointing_block(gray, 8, sign=63)
+    stream.pair(words=interleave([[r1_block, gray_block], [gray_block, r1_block]]))
+
+    # Fixed LLR patterns
+    def constant(value):
+        return [(value, value, value)] * STEPS
+
+    def alternating():
+        return [((-64, 63, 0), (63, -64, 63), (0, 0, -64))[step % 3] for step in range(STEPS)]
+
+    def extremes_block():
+        return [tuple(int(v) for v in rng.choice([-64, 63, 0], size=3)) for _ in range(STEPS)]
+
+    patterns = [[[constant(-64), constant(63)], [constant(0), alternating()]],
+                [[extremes_block(), extremes_block()], [alternating(), constant(63)]]]
+
+    sets = [Config(1, 3, 6, 0, 8), Config(1, 3, 6, 31, 8), Config(0, 0, 0, 31, 8),
+            Config(0, 0, 0, 5, 31), Config(7, 7, 7, 31, 31), Config(7, 7, 7, 20, 1),
+            Config(3, 3, 3, 17, 8), Config(5, 5, 2, 12, 16), Config(0, 7, 0, 31, 8),
+            Config(7, 0, 7, 9, 31), Config(0, 0, 7, 7, 1), Config(7, 7, 0, 14, 24),
+            Config(1, 3, 6, 31, 1), Config(1, 3, 6, 31, 31), Config(6, 6, 6, 6, 8)]
+    for config in sets:
+        stream.configure(config)
+        for words in patterns:
+            stream.pair(words=interleave(words))
+        stream.pair(style=(40.0, 30.0))
+
+    # Sparse tables, whose unwrap steps over runs of invalid states
+    for config in (Config(5, 6, 7, 31, 8), Config(4, 5, 7, 31, 12), Config(3, 7, 7, 31, 8),
+                   Config(6, 7, 5, 27, 20), Config(4, 4, 7, 25, 8), Config(5, 7, 6, 18, 31)):
+        stream.configure(config)
+        stream.pairs(2, style=(30.0, 20.0))
+    stream.idle(LATENCY + 4)
+    return stream
+
+
+def errors():
+    stream = Stream("errors", 4, "protocol errors and packet checks")
+    start(stream)
+    kept = Config(1, 3, 6, 25, 5)
+    other = Config(2, 2, 5, 20, 13)
+
+    # Packets, a strobe and a rejected packet before the first pair
+    stream.packet(kept)
+    stream.packet(other, key=0x00)
+    stream.strobe()
+    stream.idle()
+    stream.idle(3)
+    stream.pair()
+
+    # Every packet check, the first three in consecutive cycles
+    stream.packet(other, key=0xC2)
+    stream.packet(other, reserved=1)
+    stream.packet(other, reserved=1 << 14)
+    stream.idle()
+    stream.packet(other, key=0x43)
+    stream.packet(Config(2, 2, 5, 20, 0))
+    stream.idle(2)
+    stream.packet(other, first=1)
+    stream.packet(other, key=0x3C, reserved=0x2A5)
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # Errors inside pairs
+    stream.pair(errors={1: "gap"})
+    stream.pair(errors={63: "gap"})
+    stream.pair(errors={31: "gap", 32: "gap", 33: "first"})
+    stream.pair(errors={5: "first"})
+    stream.pair(errors={10: "cfg"})
+    stream.pair(errors={40: "cfg_first", 41: "cfg", 62: "first"})
+    stream.pair(errors={position: "gap" for position in range(1, PAIR_WORDS)})
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # A packet with in_first outside a pair starts nothing
+    stream.packet(other, first=1)
+    stream.data(PAIR_WORDS - 1)
+
+    # Data words and in_first without in_valid outside a pair
+    stream.data(5)
+    stream.add(valid=0, first=1)
+    stream.data(3)
+    stream.pair()
+
+    # Packet and strobe in one cycle: the strobe commits the older set
+    stream.packet(Config(3, 4, 5, 22, 9))
+    stream.idle()
+    stream.strobe()
+    stream.packet(Config(1, 2, 4, 18, 12))
+    stream.idle(3)
+    stream.pair()
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # Two packets before one strobe: the later one wins
+    stream.packet(Config(0, 2, 6, 24, 7))
+    stream.packet(Config(2, 3, 4, 30, 10))
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # A strobe with no packet since the last changes nothing
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # Packet in the last word of a pair, then one right after it
+    stream.pair(errors={63: "cfg"})
+    stream.packet(Config(1, 1, 3, 16, 4))
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+    stream.idle(LATENCY + 4)
+    return stream
+
+
+def reset():
+    stream = Stream("reset", 5, "resets in traffic, with the clock stopped and at minimum length")
+    first_cycle = start(stream)
+
+    # First pair in the first allowed cycle
+    assert stream.cycle == first_cycle
+    stream.pairs(2)
+
+    # Load a set, commit another, then reset in mid-pair
+    stream.configure(Config(2, 3, 5, 27, 11))
+    stream.pairs(2)
+    stream.packet(Config(1, 4, 6, 21, 14))
+    fourth = stream.pair()
+    stream.strobe(fourth + 10)
+    stream.pair(errors={18: "cfg", 19: "cfg"}, length=20)
+    after = stream.reset(3, busy=True)
+    stream.add(valid=1, first=1)
+    stream.strobe()
+    stream.packet(Config(3, 3, 3, 9, 2), key=0x11)
+    stream.packet(Config(4, 4, 4, 9, 2))
+    stream.strobe()
+    stream.idle_until(after)
+    stream.pair()
+    stream.strobe(after + 1)
+    stream.idle(2)
+    stream.pair()
+
+    # Reset asserted while the clock is stopped, in mid-pair
+    stream.pair(length=40)
+    after = stream.reset(3, stop=True, busy=True)
+    stream.idle_until(after)
+    stream.pair()
+    stream.pair()
+
+    # Longer reset with outputs in flight, then a packet in the first cycle
+    stream.idle(30)
+    after = stream.reset(8)
+    stream.idle_until(after)
+    stream.packet(Config(0, 3, 7, 26, 6))
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+    stream.idle(LATENCY + 4)
+
+    # Pairs that start in the two edges before the internal reset acts
+    for lead in range(2):
+        stream.reset(lead)
+        stream.add(rst_n=0, valid=1, first=1)
+        after = stream.reset(3 - lead, busy=True)
+        stream.idle_until(after)
+        stream.pair()
+        stream.idle(LATENCY + 4)
+    return stream
+
+
+def random_traffic(index):
+    stream = Stream(f"random_{index}", 10 + index, "random mixed traffic with gaps, errors, "
+               "packets and strobes")
+    rng = stream.rng
+    start(stream)
+    budget = 2800
+    resets = 1 if index > 1 else 0
+    while stream.cycle < budget:
+        roll = rng.random()
+        if roll < 0.62:
+            errors = {}
+            if rng.random() < 0.2:
+                kinds = ["gap", "first", "cfg", "cfg_first"]
+                for _ in range(rng.integers(1, 4)):
+                    errors[int(rng.integers(1, PAIR_WORDS))] = str(rng.choice(kinds))
+            mean = float(rng.uniform(2, 40))
+            stream.pair(errors=errors, style=(mean, float(rng.uniform(1, mean))))
+        elif roll < 0.75:
+            stream.idle(int(rng.integers(1, 12)))
+        elif roll < 0.85:
+            stream.packet(random_config(rng))
+        elif roll < 0.90:
+            kind = rng.integers(0, 4)
+            config = random_config(rng)
+            if kind == 0:
+                stream.packet(config, key=int(rng.integers(0, 256)) ^ 0x01)
+            elif kind == 1:
+                stream.packet(config, reserved=1 << int(rng.integers(0, 15)))
+            elif kind == 2:
+                stream.packet(Config(config.e1, config.e2, config.e3, config.bound, 0))
+            else:
+                stream.packet(config, first=1)
+        elif roll < 0.95:
+            stream.data(int(rng.integers(1, 4)))
+        elif resets and stream.cycle > 1000:
+            after = stream.reset(int(rng.integers(3, 7)), busy=bool(rng.random() < 0.5))
+            stream.idle_until(after)
+            resets -= 1
+        else:
+            stream.add(valid=0, first=1)
+
+        # Strobes at random cycles, independent of the words
+        for _ in range(rng.poisson(0.8)):
+            stream.strobe(int(rng.integers(max(0, stream.cycle - 64), stream.cycle + 1)))
+    stream.idle(LATENCY + PAIR_WORDS + 4)
+    return stream
+
+
+CASES = {
+    "workload": workload,
+    "config_sweep": config_sweep,
+    "extremes": extremes,
+    "errors": errors,
+    "reset": reset,
+    "random_1": lambda: random_traffic(1),
+    "random_2": lambda: random_traffic(2),
+    "random_3": lambda: random_traffic(3),
+}
+
+
+RULE = "=" * 14 + " " + "=" * 8 + " " + "=" * 6 + " " + "=" * 66
+
+
+def write_readme(folder, table):
+    lines = ["Testbench cases",
+             "===============",
+             "",
+             f"These files are generated by ``{GENERATOR}`` from the reference model",
+             "(``model/sdm_model.py``). Do not edit them. Run ``python3 model/gen_cases.py``",
+             "again after a change of the model or of a case.",
+             "",
+             "Each line of a case is one clock cycle with four hexadecimal fields that",
+             "``$readmemh`` reads: the control bits, ``in_llr``, the expected flags and the",
+             "expected ``out_llr``. The header of each file gives the bit assignment. The",
+             "testbench takes the case from ``+test=NAME``.",
+             "",
+             ".. table:: Cases",
+             "",
+             f"   {RULE}",
+             "   case           cycles   pairs  contents",
+             f"   {RULE}"]
+    for name, cycles, pairs, summary in table:
+        lines.append(f"   {name:<14} {cycles:<8} {pairs:<6} {summary}")
+    lines.append(f"   {RULE}")
+    lines.append("")
+    lines.append(f"The cases hold {sum(row[1] for row in table)} cycles in all.")
+    (folder / "README.rst").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASE_DIR)
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    args.out.mkdir(parents=True, exist_ok=True)
+    table = []
+    for name in names:
+        stream = CASES[name]()
+        cycles, pairs = stream.write(args.out)
+        table.append((name, cycles, pairs, stream.summary))
+    if not args.names:
+        write_readme(args.out, table)
+
+
+if __name__ == "__main__":
+    main()
