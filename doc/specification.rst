@@ -264,6 +264,8 @@ A pair is 64 consecutive word positions that begin with a word that has ``in_val
 
 A marked pair has ``out_err`` high on all 64 of its output words. An erasure has all three LLRs
 zero.
+A word with ``in_valid`` low is never a packet, whatever ``in_cfg`` holds, so inside a pair it is
+an erasure like any other gap and raises no ``out_cfg_err``.
 
 Reset
 -----

@@ -23,6 +23,7 @@ module sdm #(
 );
 
   logic            rst;
+  logic            checking;
 
   logic            port_valid;
   logic            port_first;
@@ -59,6 +60,10 @@ module sdm #(
     .rst_n (rst_n),
     .rst   (rst)
   );
+
+  // Enable the datapath assertions once a reset has cleared the pipeline
+  // From a random start state the recursions hold garbage until the internal reset acts.
+  assign checking = rst_n & ~rst;
 
   sdm_input u_input (
     .clk            (clk),
@@ -113,6 +118,7 @@ module sdm #(
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
+    .checking   (checking),
     .word_valid (word_valid),
     .word_first (word_first),
     .word_sign  (word_sign[0]),
@@ -138,6 +144,7 @@ module sdm #(
       .clk        (clk),
       .rst        (rst),
       .scan_en    (scan_en),
+    .checking   (checking),
       .word_valid (word_valid),
       .word_first (word_first),
       .word_sign  (word_sign[1]),

@@ -2,6 +2,7 @@
 
 module sdm_acs (
   input  logic            clk,
+  input  logic            checking,
   input  logic [3:0][7:0] candidate,
   input  logic [3:0]      candidate_valid,
   output logic [7:0]      selected
@@ -45,16 +46,18 @@ module sdm_acs (
   // Check the operand range
   // The modulo order is only total while the valid operands lie within 127 of each other.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (candidate_valid[i]) begin
-        assert (not_below(selected, candidate[i]))
-          else $error("compare-select: result %0d is below valid operand %0d (%0d)",
-                      selected, i, candidate[i]);
+    if (checking) begin
+      for (int i = 0; i < 4; i++) begin
+        if (candidate_valid[i]) begin
+          assert (not_below(selected, candidate[i]))
+            else $error("compare-select: result %0d is below valid operand %0d (%0d)",
+                        selected, i, candidate[i]);
+        end
       end
-    end
-    if (any_valid) begin
-      assert (select != 4'd0 && (select & (select - 4'd1)) == 4'd0)
-        else $error("compare-select: operands %b selected", select);
+      if (any_valid) begin
+        assert (select != 4'd0 && (select & (select - 4'd1)) == 4'd0)
+          else $error("compare-select: operands %b selected", select);
+      end
     end
   end
 

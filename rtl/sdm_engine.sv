@@ -6,6 +6,7 @@ module sdm_engine #(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        checking,
   input  logic        word_valid,
   input  logic        word_first,
   input  logic [6:0]  word_sign,
@@ -149,6 +150,7 @@ module sdm_engine #(
     .GROUPS (GROUPS)
   ) u_forward (
     .clk         (forward_clk),
+    .checking    (checking),
     .rst         (rst),
     .energy_1    (energy_1),
     .energy_2    (energy_2),
@@ -246,6 +248,7 @@ module sdm_engine #(
     .GROUPS (GROUPS)
   ) u_backward (
     .clk         (backward_clk),
+    .checking    (checking),
     .rst         (rst),
     .energy_1    (backward_set[2:0]),
     .energy_2    (backward_set[5:3]),

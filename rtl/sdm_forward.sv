@@ -4,6 +4,7 @@ module sdm_forward #(
   parameter int GROUPS = 4
 ) (
   input  logic                   clk,
+  input  logic                   checking,
   input  logic                   rst,
   input  logic [2:0]             energy_1,
   input  logic [2:0]             energy_2,
@@ -105,6 +106,7 @@ module sdm_forward #(
   for (genvar s = 0; s < STATES; s++) begin : g_state
     sdm_acs u_acs (
       .clk             (clk),
+      .checking        (checking),
       .candidate       (candidate[s]),
       .candidate_valid (candidate_valid[s]),
       .selected        (selected[s])
