@@ -163,7 +163,7 @@ module sdm #(
 
     // Check that the engines run in lockstep
     always_ff @(posedge clk) begin
-      if (!rst)
+      if (checking)
         assert ({lane_valid, lane_first, lane_err} == {engine_valid, engine_first, engine_err})
           else $error("sdm: engine 1 control differs from engine 0");
     end

@@ -84,6 +84,7 @@ module sdm_engine #(
   ) u_schedule (
     .clk                 (clk),
     .rst                 (rst),
+    .checking            (checking),
     .word_valid          (word_valid),
     .word_first          (word_first),
     .word_err            (word_err),

@@ -5,6 +5,7 @@ module sdm_schedule #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              checking,
   input  logic              word_valid,
   input  logic              word_first,
   input  logic              word_err,
@@ -208,7 +209,7 @@ module sdm_schedule #(
 
   // Check the input framing
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking) begin
       assert (!(word_valid && word_first) || !forward_active || forward_position == LAST_WORD)
         else $error("schedule: a pair starts at position %0d of the previous one", word_position);
       assert (word_valid || !forward_active || forward_position == LAST_WORD)
@@ -224,7 +225,7 @@ module sdm_schedule #(
   assign read_word = {~read_slot[5:1], read_slot[0]};
 
   always_ff @(posedge clk) begin
-    if (!rst && llr_read_enable) begin
+    if (checking && llr_read_enable) begin
       assert ((pair_distance == 2'd0 && (!forward_active || read_word < forward_position))
               || pair_distance == 2'd1
               || (pair_distance == 2'd2 && forward_active && read_word > forward_position))
