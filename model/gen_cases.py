@@ -124,7 +124,7 @@ class Stream:
             self.add(valid=1)
 
     def pair(self, errors=None, words=None, length=PAIR_WORDS, style=None):
-        """A pair; errors maps a position to gap, first, cfg or cfg_first."""
+        """A pair; errors maps a position to gap, first, cfg, cfg_first or cfg_gap."""
         errors = errors or {}
         start = self.cycle
         for position in range(length):
@@ -139,6 +139,8 @@ class Stream:
             elif kind in ("cfg", "cfg_first"):
                 self.add(valid=1, cfg=1, first=int(kind == "cfg_first"),
                          llr=Config(2, 4, 7, 30, 3).packet())
+            elif kind == "cfg_gap":
+                self.add(valid=0, cfg=1, llr=Config(2, 4, 7, 30, 3).packet())
             else:
                 raise ValueError(kind)
         if words is not None:
@@ -313,6 +315,17 @@ def extremes():
                    Config(6, 7, 5, 27, 20), Config(4, 4, 7, 25, 8), Config(5, 7, 6, 18, 31)):
         stream.configure(config)
         stream.pairs(2, style=(30.0, 20.0))
+
+    # A block whose forward metrics wrap upwards between state 27 and the valid state below it
+    # The posterior must count that turn, or 36 of the block's LLRs change. No random pair of the
+    # other cases makes that turn decide an LLR.
+    bit1 = [25, 25, 26, 29, 24, 34, 29, 27, 29, -26, 34, -28, 25, 30, 26, 33,
+            29, 29, 29, 31, 29, 28, 31, 26, 23, 25, 34, 32, 24, 27, 25, 31]
+    bit0 = [29, 28, 33, 27, 27, 26, 28, 31, -30, 25, 29, 30, 32, -27, 26, 26,
+            24, 32, 28, 26, 28, 31, 34, 27, 28, 28, 27, 25, 27, 28, 30, 32]
+    turn_block = [(0, one, zero) for one, zero in zip(bit1, bit0)]
+    stream.configure(Config(7, 3, 7, 28, 9))
+    stream.pair(words=interleave([[turn_block, turn_block], [turn_block, turn_block]]))
     stream.idle(LATENCY + 4)
     return stream
 
@@ -393,6 +406,13 @@ def errors():
     # Packet in the last word of a pair, then one right after it
     stream.pair(errors={63: "cfg"})
     stream.packet(Config(1, 1, 3, 16, 4))
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # A well-formed packet with in_valid low is a gap inside a pair and nothing outside
+    stream.pair(errors={22: "cfg_gap"})
+    stream.add(valid=0, cfg=1, llr=Config(2, 4, 7, 30, 3).packet())
     stream.strobe()
     stream.idle(4)
     stream.pair()

@@ -1,0 +1,18 @@
+# Netlist of a layout for the scan shift test
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Read the technology, every cell flavour and the register file
+read_lef $kit(dir)/lef/asap7_tech_1x_201209.lef
+foreach vt [list $kit(vt_main) $kit(vt_fast) R] {
+  read_lef $kit(dir)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit(dir)/lef/$kit(sram).lef
+
+# Write the netlist of the layout
+set def $::env(SCAN_DEF)
+set netlist $::env(SCAN_NETLIST)
+puts "scan_shift: reading $def"
+read_def $def
+write_verilog $netlist
+puts "scan_shift: wrote $netlist"
