@@ -27,14 +27,14 @@ KLAYOUT ?= klayout
 COMMON := flow/setup.tcl $(SDC_FILES)
 floorplan_FILES := flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(SYNTH_NETLIST)
 floorplan_SETTINGS := kit floorplan pins power scan clock
-place_FILES := flow/place.tcl flow/scan.tcl
-place_SETTINGS := kit place scan repair clock
+place_FILES := flow/place.tcl flow/scan.tcl flow/clone.tcl
+place_SETTINGS := kit place clone scan repair clock
 clock_FILES := flow/clock.tcl
 clock_SETTINGS := kit clock repair
 route_FILES := flow/route.tcl
 route_SETTINGS := kit clock repair route
 eco_FILES := flow/eco.tcl
-eco_SETTINGS := kit clock eco
+eco_SETTINGS := kit clock route repair eco
 finish_FILES := flow/finish.tcl
 finish_SETTINGS := kit clock finish
 
@@ -76,6 +76,28 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage),$(previous_$(stage)
 check: $(RESULTS)/4_place.odb
 	$(LAYOUT) scripts/check_floorplan.tcl
 
+# Checks of the final design that sign-off does not make
+.PHONY: clone-check stage-report clock-report vt-mix
+clone-check: $(RESULTS)/9_final.odb
+	$(LAYOUT) scripts/check_clones.tcl
+
+stage-report: $(RESULTS)/9_final.odb
+	$(LAYOUT) scripts/stage_report.tcl
+
+clock-report: $(RESULTS)/9_final.odb
+	$(LAYOUT) scripts/clock_report.tcl
+
+vt-mix: $(RESULTS)/9_final.odb
+	tclsh scripts/vt_mix.tcl $(RESULTS)/sdm.v
+
+# Simulations that sign-off adds to these checks, each a target of its own
+-include tools/sim_checks.mk
+SIGNOFF_SIMULATIONS ?= $(if $(wildcard tools/sim_checks.mk),sim-reset sim-scan)
+CHECKS := check clone-check stage-report clock-report vt-mix $(SIGNOFF_SIMULATIONS)
+
+.PHONY: checks
+checks: $(CHECKS)
+
 # Layout pictures of the placed and the final design
 $(RESULTS)/%.png: $(RESULTS)/%.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash scripts/picture.tcl
@@ -89,6 +111,24 @@ $(RESULTS)/sdm.gds: $(RESULTS)/9_final.odb scripts/merge_gds.py
 
 .PHONY: gds
 gds: $(RESULTS)/sdm.gds
+
+.PHONY: layout
+layout: gds picture
+
+# Rebuild from nothing, then run sign-off and the checks
+# Every check runs even when one before it fails, and the target fails if any did.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/sdm.toml
+
+.PHONY: signoff
+signoff:
+	rm -rf $(RESULTS)
+	$(MAKE) layout
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a check failed"; fi; \
+	exit $$status
 
 .PHONY: FORCE
 FORCE:

@@ -7,103 +7,236 @@ set db [ord::get_db]
 
 # Take the SRAM clock pins off the clock nets
 # The tree builder gives macros a tree of their own that arrives far from the registers, so the
-# SRAM clock pins wait outside the tree and join a register branch afterwards.
+# SRAM clock pins wait outside the tree and join the register tree afterwards.
 step "detach SRAM clock pins"
-set detached {}
+set srams {}
 foreach inst [macro_instances] {
+  set root ""
+  set iterms {}
   foreach pin $kit(sram_clock_pins) {
     set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend detached [list $inst $iterm [$net getName]]
+    if {[$iterm getNet] ne "NULL"} {
+      set root [[$iterm getNet] getName]
       $iterm disconnect
+      lappend iterms $iterm
     }
   }
+  if {$root ne ""} {
+    lappend srams [dict create inst $inst root $root iterms $iterms]
+  }
 }
-puts "clock: [llength $detached] SRAM clock pins detached"
+puts "clock: clock pins of [llength $srams] SRAMs detached"
 
 step "clock tree"
 clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
   -max_skew $clock(max_skew) -no_inverters
 
-# Find the register branches below a clock net
-proc clock_leaves {net} {
-  set leaves {}
+step "propagated clocks"
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# List the clock pins on the free-running tree below a clock net
+# The walk stops at clock gates, since the SRAMs take the free-running clock. Any of these pins
+# can tap the tree for an SRAM.
+proc tree_pins {net} {
+  set pins {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    set leaf 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[string match BUF* $cell]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $net "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^(SDF|DFF)} $cell]} {
-        set leaf 1
       }
     }
-    if {$leaf} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $pins
 }
 
-# Hang each SRAM on the nearest register branch
-# A new buffer of the leaf's own size, fed from the leaf's input, gives the SRAM the arrival of
-# that branch's registers without loading them.
-step "attach SRAM clock pins"
-set index 0
-foreach entry $detached {
-  lassign $entry inst iterm root
-  set root_net [$block findNet $root]
-  lassign [$iterm getAvgXY] found x y
+proc early_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_min_rise]
+}
+
+# Find the earliest register that launches into an SRAM
+proc launch_arrival {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set earliest inf
+  foreach cell [get_fanin -to $pins -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      set earliest [expr {min($earliest, [get_property $clock_pin arrival_min_rise])}]
+    }
+  }
+  return $earliest
+}
+
+proc pin_center {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Pick the tree pin whose arrival, with the SRAM branch's own delay, comes nearest the target
+# Among the pins predicted within the tolerance the nearest one wins, which keeps the new wire on
+# the tree short and the branch delay close to the estimate.
+proc choose_tap {pins x y target delay slope tried} {
   set best {}
-  set best_distance inf
-  foreach leaf [clock_leaves $root_net] {
-    set driver [lindex [lmap term [$leaf getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set best_score inf
+  foreach entry $pins {
+    lassign $entry net pin pin_x pin_y
+    set distance [ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+    if {$distance > $::clock(sram_reach) || [$net getName] in $tried} {
       continue
     }
-    lassign [[$driver getInst] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best [$driver getInst]
-      set best_distance $distance
+    if {![dict exists $::pin_arrival $pin]} {
+      dict set ::pin_arrival $pin [early_arrival $pin]
+    }
+    set arrival [dict get $::pin_arrival $pin]
+    set error [expr {abs($arrival + $delay + $slope * $distance - $target)}]
+    set score [expr {$error <= $::clock(sram_tolerance) ? $distance : 1e6 + $error}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $net $pin $arrival $distance]
     }
   }
-  if {$best eq ""} {
-    error "no register branch below $root for [$inst getName]"
+  return $best
+}
+
+# Hang each SRAM on the register tree
+# Each SRAM gets a buffer beside its clock pins, fed from a nearby point of the free-running tree.
+# The point is chosen so that the SRAM clock arrives the lead ahead of the earliest register that
+# launches into it, because every SRAM input has 50 ps of hold. The branch delay is first
+# estimated, then measured, and an SRAM off target moves to another net of the tree.
+step "attach SRAM clock pins"
+set tap_pins [tree_pins [$block findNet [dict get [lindex $srams 0] root]]]
+set pin_arrival {}
+puts "clock: [llength $tap_pins] pins on the free-running tree"
+
+set buffer_master [$db findMaster $clock(sram_buffer)]
+set delay $clock(sram_buffer_delay)
+set slope $clock(sram_wire_delay)
+set index 0
+foreach sram $srams {
+  set inst [dict get $sram inst]
+  set target [expr {[launch_arrival $inst] - $clock(sram_lead)}]
+  lassign [pin_center [dict get $sram iterms]] x y
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set branch [odb::dbNet_create $block [$inst getName]_clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach iterm [dict get $sram iterms] {
+    $iterm connect $branch
   }
-  set branch [$block findNet [$inst getName]_clock]
-  if {$branch eq "NULL"} {
-    set branch [odb::dbNet_create $block [$inst getName]_clock]
-    $branch setSigType CLOCK
-    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $branch
-    $buffer setLocation [expr {max([[$block getCoreArea] xMin], $x - 2 * [[$buffer getMaster] getWidth])}] $y
-    $buffer setPlacementStatus PLACED
+  $buffer setLocation [expr {$x - 2 * [$buffer_master getWidth]}] [expr {$y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set sram buffer $buffer
+  dict set sram target $target
+  dict set sram x $x
+  dict set sram y $y
+  dict set sram tried {}
+  lset srams $index $sram
+  incr index
+}
+
+for {set round 1} {$round <= $clock(sram_rounds)} {incr round} {
+  set moved 0
+  set index 0
+  foreach sram $srams {
+    if {[dict exists $sram arrival] && abs([dict get $sram arrival] - [dict get $sram target]) <= $clock(sram_tolerance)} {
+      incr index
+      continue
+    }
+    set tap [choose_tap $tap_pins [dict get $sram x] [dict get $sram y] [dict get $sram target] $delay $slope [dict get $sram tried]]
+    if {![llength $tap] && ![dict exists $sram tap]} {
+      error "no pin of the free-running tree within $clock(sram_reach) um of [[dict get $sram inst] getName]"
+    }
+    if {![llength $tap]} {
+      incr index
+      continue
+    }
+    lassign $tap net pin arrival distance
+    set input [[dict get $sram buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+    dict set sram tap $pin
+    dict set sram tap_arrival $arrival
+    dict set sram distance $distance
+    dict lappend sram tried [$net getName]
+    lset srams $index $sram
+    incr moved
     incr index
   }
-  $iterm connect $branch
-  puts [format "clock: %s/%s on the branch of %s, %.1f um away" [$inst getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  if {!$moved} {
+    break
+  }
+
+  # Measure the arrivals and refit the branch delay over every SRAM
+  estimate_parasitics -placement
+  set pin_arrival {}
+  set sum_distance 0.0
+  set sum_delay 0.0
+  set sum_square 0.0
+  set sum_product 0.0
+  set index 0
+  foreach sram $srams {
+    set arrival [early_arrival [[dict get $sram inst] getName]/[lindex $kit(sram_clock_pins) 0]]
+    dict set sram arrival $arrival
+    lset srams $index $sram
+    set measured [expr {$arrival - [early_arrival [dict get $sram tap]]}]
+    set distance [dict get $sram distance]
+    set sum_distance [expr {$sum_distance + $distance}]
+    set sum_delay [expr {$sum_delay + $measured}]
+    set sum_square [expr {$sum_square + $distance * $distance}]
+    set sum_product [expr {$sum_product + $distance * $measured}]
+    incr index
+  }
+  set count [llength $srams]
+  set spread [expr {$count * $sum_square - $sum_distance * $sum_distance}]
+  if {$spread > 1e-6} {
+    set slope [expr {max(0.0, ($count * $sum_product - $sum_distance * $sum_delay) / $spread)}]
+  }
+  set delay [expr {($sum_delay - $slope * $sum_distance) / $count}]
+  puts [format "clock: round %d moved %d SRAM taps, branch delay %.1f ps + %.2f ps/um" $round $moved $delay $slope]
+}
+
+set off_target 0
+foreach sram $srams {
+  set error [expr {[dict get $sram arrival] - [dict get $sram target]}]
+  if {abs($error) > $clock(sram_tolerance)} {
+    incr off_target
+  }
+  puts [format "clock: %s on %s (%.1f um), arrives %.1f ps, target %.1f ps, %+.1f ps" \
+    [[dict get $sram inst] getName] [dict get $sram tap] [dict get $sram distance] \
+    [dict get $sram arrival] [dict get $sram target] $error]
+}
+if {$off_target} {
+  puts "WARNING: $off_target SRAM clocks are outside $clock(sram_tolerance) ps of their target"
 }
 global_connect
-
-step "propagated clocks"
-set ::clock_tree_built 1
-read_constraints
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 
 step "repair after the tree"
-repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -setup -setup_margin $repair(setup_margin) -skip_gate_cloning
 repair_timing -hold -hold_margin $repair(hold_margin)
 limit_slvt
 detailed_placement

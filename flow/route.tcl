@@ -14,7 +14,7 @@ report_stage 6_global_route_before_repair
 step "repair on global routes"
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -setup -setup_margin $repair(setup_margin) -skip_gate_cloning
 repair_timing -hold -hold_margin $repair(hold_margin)
 limit_slvt
 detailed_placement

@@ -67,6 +67,14 @@ set power(m8_m9_cut_pitch) 0.114
 set place(density) 0.62
 set place(seed) 1
 
+# Register cloning
+# Synchronizer flops are never copied, because a copy would give the stage ahead of it a second
+# load, which a synchronizer must not have.
+set clone(max_loads) 32
+set clone(inverter) INVx4_ASAP7_75t_L
+set clone(exempt) {DFFASRHQN*}
+set clone(exempt_reason) "synchronizer flop"
+
 # Scan
 set scan(chains) 8
 set scan(column) 3.0
@@ -77,8 +85,22 @@ set clock(root_buffer) BUFx16f_ASAP7_75t_L
 set clock(wire_layer) M5
 set clock(max_skew) 30
 set clock(port_window) 30
+# Registers on port paths in functional mode, where scan_en holds the chain inputs off and the
+# chain ends drive scan_out
 set clock(port_inputs) {in_* dec_*}
-set clock(port_outputs) {out_*}
+set clock(port_outputs) {out_* scan_out*}
+
+# SRAM clock taps
+# Each SRAM clock is aimed this lead ahead of the earliest register that launches into the SRAM,
+# so that most of its inputs meet the 50 ps hold without delay cells. Its write and read paths
+# have far more setup slack than the lead takes.
+set clock(sram_buffer) BUFx12_ASAP7_75t_L
+set clock(sram_lead) 20
+set clock(sram_tolerance) 8
+set clock(sram_reach) 150
+set clock(sram_rounds) 4
+set clock(sram_buffer_delay) 20
+set clock(sram_wire_delay) 0.2
 
 # Timing repair
 set repair(setup_margin) 5
@@ -89,8 +111,13 @@ set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(adjustment) 0.25
 
-# Engineering change scripts, sourced in order on the routed design
+# Engineering change
+# Change scripts are sourced in order on the routed design, and repair rounds on extracted
+# parasitics follow until no timing or electrical fault is left.
 set eco(scripts) {}
+set eco(rounds) 3
+set eco(setup_margin) 2
+set eco(hold_margin) 2
 
 # Fill, in every flavour so that each gap matches the implant of its neighbours
 set finish(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+set session_start [clock seconds]
 set results_dir $::env(SDM_RESULTS)
 set reports_dir $results_dir/reports
 file mkdir $results_dir $reports_dir
@@ -141,11 +142,11 @@ proc report_stage {name} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore]} {
+    if {![$master isCore] || [$master getType] eq "CORE_SPACER"} {
       continue
     }
     set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    if {[$master getType] eq "CORE_WELLTAP"} {
       continue
     }
     set cell [$master getName]
@@ -171,6 +172,7 @@ proc report_stage {name} {
     $cells $flops $buffers [expr {100 * [slvt_share]}]]
   puts $report [format "cell area with taps %.1f um2, macro area %.1f um2, core area %.1f um2, utilization %.1f%%" \
     $cell_area $macro_area $core_area $utilization]
+  puts $report "run time [expr {[clock seconds] - $::session_start}] s"
   foreach corner $::kit(corners) {
     puts $report [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
