@@ -1,5 +1,10 @@
-include = "signoff/sdm.limits.toml"
+include = ["signoff/sdm.limits.toml", "signoff/bumps/$bumps.toml"]
 design = "design.json"
+
+# Bump pattern over the block: the offset of the DSP's 50 um bump grid from the block's own
+# alignment, one file a offset (signoff/bumps/, written by scripts/bump_sources.py)
+[vars]
+bumps = "dx0_dy0"
 
 [files]
 synth = "build/sdm/synth/sdm.v"

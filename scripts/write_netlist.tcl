@@ -1,4 +1,4 @@
-# Netlist of a layout for the scan shift test
+# Netlist of a layout
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -10,9 +10,9 @@ foreach vt [list $kit(vt_main) $kit(vt_fast) R] {
 read_lef $kit(dir)/lef/$kit(sram).lef
 
 # Write the netlist of the layout
-set def $::env(SCAN_DEF)
-set netlist $::env(SCAN_NETLIST)
-puts "scan_shift: reading $def"
+set def $::env(NETLIST_DEF)
+set netlist $::env(NETLIST_FILE)
+puts "write_netlist: reading $def"
 read_def $def
 write_verilog $netlist
-puts "scan_shift: wrote $netlist"
+puts "write_netlist: wrote $netlist"
