@@ -42,11 +42,11 @@ SCAN_DEF ?= $(BUILD_DIR)/9_final.def
 SCAN_DIR = $(BUILD_DIR)/sim-scan
 
 .PHONY: sim-scan
-sim-scan: $(SCAN_DEF) $(SIM_MODELS) scripts/scan_shift.tcl scripts/scan_shift.py tb/sdm_scan_tb.sv
+sim-scan: $(SCAN_DEF) $(SIM_MODELS) scripts/write_netlist.tcl scripts/scan_shift.py tb/sdm_scan_tb.sv
 	@mkdir -p $(SCAN_DIR)
 	@echo "sim-scan: netlist of $(SCAN_DEF)"
-	@SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/netlist.v $(PNR) -exit -threads $(THREADS) \
-	    scripts/scan_shift.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	@NETLIST_DEF=$(SCAN_DEF) NETLIST_FILE=$(SCAN_DIR)/netlist.v $(PNR) -exit -threads $(THREADS) \
+	    scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(SCAN_DIR)/netlist.log; echo "sim-scan: no netlist"; exit 1; }
 	python3 scripts/scan_shift.py $(SCAN_DIR)/netlist.v $(SCAN_DIR) --models $(SIM_MODELS)
 	@echo "sim-scan: shifting, log in $(SCAN_DIR)/shift.log"
