@@ -51,13 +51,17 @@ database_route := 7_route
 database_eco := 8_eco
 database_finish := 9_final
 
-# Write a stage's sum, and touch it only when the sum changes
-define stage_rules
+# Write a step's sum, and touch it only when the sum changes
+define sum_rule
 $(SUMS)/$(1).sum: $$($(1)_FILES) $(COMMON) $(if $(2),$(SUMS)/$(2).sum) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$($(1)_FILES) $(COMMON) $(if $(2),$(SUMS)/$(2).sum); \
 	   grep -E '^set ($(subst $(space),|,$(strip $($(1)_SETTINGS))))\(' flow/settings.tcl | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+define stage_rules
+$(call sum_rule,$(1),$(2))
 
 $(RESULTS)/$(database_$(1)).odb: $(SUMS)/$(1).sum $(if $(2),| $(RESULTS)/$(database_$(2)).odb)
 	@mkdir -p $(LOGS)
@@ -115,6 +119,35 @@ gds: $(RESULTS)/sdm.gds
 .PHONY: layout
 layout: gds picture
 
+# Views for the DSP's top level
+# Each timing view is written in a session with its corner alone, and the LEF, netlist and
+# constraints in one more. The check compares them with the RTL and the final DEF.
+HANDOFF := $(RESULTS)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sdm.gds sdm.lef sdm.v sdm.sdc sdm_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),sdm_$(corner).lib sdm_$(corner).spef))
+handoff_FILES := flow/abstract.tcl constraints/sdm_func_case.sdc constraints/sdm_shift.sdc
+handoff_SETTINGS := kit
+$(eval $(call sum_rule,handoff,finish))
+
+$(HANDOFF)/sdm.gds: $(RESULTS)/sdm.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sdm.lef $(HANDOFF)/sdm.v $(HANDOFF)/sdm.sdc $(HANDOFF)/sdm_shift.sdc &: $(SUMS)/handoff.sum $(RESULTS)/9_final.odb
+	@mkdir -p $(LOGS)
+	@echo "handoff: abstract, netlist and constraints, log in $(LOGS)/abstract.log"
+	set -o pipefail; $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+$(HANDOFF)/sdm_%.lib $(HANDOFF)/sdm_%.spef: $(SUMS)/handoff.sum $(RESULTS)/9_final.odb
+	@mkdir -p $(LOGS)
+	@echo "handoff: $* timing view, log in $(LOGS)/abstract_$*.log"
+	set -o pipefail; SDM_CORNER=$* $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract_$*.log
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	python3 scripts/check_handoff.py $(HANDOFF) --def $(RESULTS)/9_final.def
+
 # Rebuild from nothing, then run sign-off and the checks
 # Every check runs even when one before it fails, and the target fails if any did.
 SIGNOFF ?= signoff
@@ -124,7 +157,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
 	rm -rf $(RESULTS)
-	$(MAKE) layout
+	$(MAKE) layout handoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks || status=1; \

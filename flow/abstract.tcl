@@ -1,0 +1,142 @@
+# Hand-off views
+
+set flow_dir [file dirname [file normalize [info script]]]
+set handoff_dir $::env(SDM_RESULTS)/handoff
+file mkdir $handoff_dir
+
+if {![info exists ::env(SDM_CORNER)]} {
+  # Load the final layout at both corners
+  set ::clock_tree_built 1
+  source $flow_dir/setup.tcl
+  load_stage 9_final
+  foreach corner $kit(corners) {
+    read_spef -corner $corner $results_dir/sdm.spef
+  }
+
+  # Write the abstract
+  step "abstract"
+  write_abstract_lef $handoff_dir/sdm.lef
+
+  # Find the register nearest the mean clock arrival
+  # The integrator has no copy of the helper that the constraints source, so the port delays are
+  # written against this register's clock pin, which is what the helper chooses.
+  step "constraints"
+  set reference [lindex [at_mean_arrival clk] 3]
+  set reference_name [get_full_name $reference]
+  set arrivals {}
+  foreach corner $kit(corners) {
+    lappend arrivals [format "%s %.1f ps" $corner [mean_clock_arrival clk $corner]]
+  }
+  puts "constraints: reference pin $reference_name, mean clock arrival [join $arrivals {, }]"
+
+  # Write each mode with the reference pin in place of the helper
+  set modes {
+    sdm.sdc {constraints/sdm_func_case.sdc constraints/sdm_func.sdc}
+    sdm_shift.sdc {constraints/sdm_shift.sdc}
+  }
+  foreach {name sources} $modes {
+    set out [open $handoff_dir/$name w]
+    puts $out "# Childers-SDM constraints for integration"
+    puts $out "# Written by flow/abstract.tcl from [join $sources { and }]."
+    foreach source $sources {
+      set in [open [file join $flow_dir .. $source]]
+      foreach line [split [string trimright [read $in]] "\n"] {
+        if {[regexp {^source .*sdc\.tcl} $line]} {
+          continue
+        }
+        if {[regexp {^set outside } $line]} {
+          puts $out "# The register clock pin below is the one nearest the mean clock arrival"
+          puts $out "# ([join $arrivals {, }])."
+          continue
+        }
+        set line [string map [list "{*}\$outside" "-clock clk -reference_pin \[get_pins {$reference_name}\]"] $line]
+        if {[string match {*$outside*} $line]} {
+          error "constraints: $source has a use of outside that is not a whole argument list: $line"
+        }
+        puts $out $line
+      }
+      close $in
+      puts $out ""
+    }
+    close $out
+    puts "constraints: wrote $handoff_dir/$name"
+  }
+
+  # Read each mode back and stop on a constraint that matches nothing
+  foreach {name sources} $modes {
+    set ::env(SDM_SDC) $handoff_dir/$name
+    check_design handoff_[file rootname $name]
+  }
+
+  # Write the netlist without fill and tap cells
+  step "netlist"
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "netlist: $removed fill and tap cells left out"
+  write_verilog $handoff_dir/sdm.v
+
+} else {
+  source $flow_dir/settings.tcl
+  set corner $::env(SDM_CORNER)
+  set results_dir $::env(SDM_RESULTS)
+  set_thread_count $::env(SDM_THREADS)
+
+  # Read technology and cells
+  read_lef $kit(dir)/lef/asap7_tech_1x_201209.lef
+  foreach vt [list $kit(vt_main) $kit(vt_fast) R] {
+    read_lef $kit(dir)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $kit(dir)/lef/$kit(sram).lef
+
+  # Read the libraries of this corner alone
+  # With several corners loaded, the fast view would get the slow corner's clock-to-output.
+  set vt_name(L) LVT
+  set vt_name(SL) SLVT
+  define_corners $corner
+  foreach vt [list $kit(vt_main) $kit(vt_fast)] {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_${group}_$vt_name($vt)_${corner}_nldm_2*.lib*]
+    }
+  }
+  read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
+  read_liberty $kit(dir)/lib/NLDM/$kit(sram).lib
+  read_db $results_dir/9_final.odb
+
+  # Extract the routed wires
+  puts "abstract: extracting $corner"
+  extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+  write_spef $handoff_dir/sdm_$corner.spef
+  read_spef $handoff_dir/sdm_$corner.spef
+
+  # Read the constraints without the port driver
+  # The timing model counts an input's driving cell into every arc of that input, the clock's
+  # too, and the integrator's own drivers would then be counted twice.
+  set ::clock_tree_built 1
+  set view_sdc $results_dir/views/sdm_func_$corner.sdc
+  file mkdir [file dirname $view_sdc]
+  set out [open $view_sdc w]
+  foreach sdc $::env(SDM_SDC) {
+    set in [open $sdc]
+    foreach line [split [read $in] "\n"] {
+      if {![string match set_driving_cell* $line]} {
+        puts $out $line
+      }
+    }
+    close $in
+  }
+  close $out
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+
+  # Read the wires again, because the output loads came after them
+  read_spef $handoff_dir/sdm_$corner.spef
+
+  # Write the timing model
+  puts "abstract: writing the $corner timing model"
+  write_timing_model -library_name sdm_$corner -cell_name sdm $handoff_dir/sdm_$corner.lib
+}
