@@ -109,6 +109,12 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb scripts/picture.tcl
 .PHONY: picture
 picture: $(RESULTS)/4_place.png $(RESULTS)/9_final.png
 
+# Small picture of the final layout for the README, committed under runs/
+.PHONY: runs-picture
+runs-picture: $(RESULTS)/9_final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=720 \
+	    $(OPENROAD) -exit -no_splash scripts/picture.tcl
+
 # GDS of the final design, merged with the cells' layouts
 $(RESULTS)/sdm.gds: $(RESULTS)/9_final.odb scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(RESULTS)/9_final.def -rd gds_file=$@

@@ -14,6 +14,21 @@ rectangle, wider east-west, and its height is rounded up to an even number of 0.
 the two halves mirror on a row boundary. The flow computes the outline from the synthesis report
 and prints the derivation (``flow/floorplan.tcl``). The outline is frozen at RTL freeze.
 
+.. table:: Outline from the synthesized netlist of run 5
+
+   ============================== =====================================
+   quantity                       value
+   ============================== =====================================
+   standard cells, scan flops in  12,223 µm²
+   SRAM macros                    2,809 µm² (ten of 8.36 × 33.6 µm)
+   core at 54%                    27,838 µm²
+   core                           203.796 × 136.620 µm, 506 rows
+   die                            205.956 × 139.320 µm
+   ============================== =====================================
+
+The cell area is 44% above the plan's first estimate of 8,500 µm², mostly in the posterior units
+(``runs/01-trial-synthesis.rst``), so the outline is larger than the plan's 177.4 × 118.3 µm.
+
 Placement of units
 ------------------
 
@@ -33,8 +48,14 @@ Placement of units
                                     ``dec_frame_start`` capture register
    ================================ ==============================================================
 
-A channel between two SRAMs carries about 209 nets and the hold buffers of the SRAM inputs. Every
-SRAM input has 50 ps of hold at every corner, so each needs four or five buffers.
+In each half the LLR SRAM stands at the west end of the row and the four α SRAMs follow it to the
+east, all flush with the outer edge, with 8 µm pin channels on their west sides under soft
+placement blockages. A channel carries about 209 nets and the hold buffers of the SRAM inputs.
+Every macro's west edge lies on an M5 track, which the router needs to reach the M4 pins cleanly.
+
+Registers that drive more than 32 loads are cloned after global placement, with their loads split
+by location, before the scan chains are stitched. ``build/sdm/reports/clones.rpt`` lists each
+register with its slack before and after.
 
 Pins
 ----
@@ -49,9 +70,12 @@ Clocking
 
 There is one clock, ``clk``. Clock gates (ICG cells, test enable on ``scan_en``) stop each engine's
 forward, backward and posterior banks between pairs, and a fourth gate clocks the configuration
-registers. The tree uses LVT buffers. The SRAM clock pins are taken off the tree builder's macro
-tree and hung on the register tree, so the SRAMs are clocked with their registers. Registers on
-port paths must lie within 30 ps of the mean arrival.
+registers. The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
+are taken off the tree builder's macro tree. Each SRAM then gets a BUFx12 beside its clock pins,
+fed from a point on the free-running register tree that is chosen so that the SRAM clock arrives
+about 20 ps ahead of its earliest launching register. The SRAM inputs have 50 ps of hold, and a
+late SRAM clock would add to it (``runs/04-first-route.rst``). Registers on port paths must lie
+within 30 ps of the mean arrival, and ``scripts/clock_report.tcl`` checks it.
 
 .. table:: Timing budgets at SS, 0.63 V, 100 C
 
@@ -76,6 +100,6 @@ pitch for each rail. The IR analysis takes each bump pad's footprint on the M9 s
 sources, and a bump row of each rail lies over each α row. Each SRAM counts 3 mW. The static drop
 must stay within 3% of the supply (21 mV at 0.7 V) on each rail.
 
-Copies of the macro abut on the DSP at 177 µm by 118 µm or so, which is not a multiple of the bump
-pitch, so most copies see the bump pattern shifted. The IR analysis is therefore repeated with the
+Copies of the macro abut on the DSP at 205.956 µm by 139.320 µm, which is not a multiple of the
+bump pitch, so most copies see the bump pattern shifted. The IR analysis is therefore repeated with the
 pattern shifted across a full pitch in x and y, and the mesh is sized for the worst offset.

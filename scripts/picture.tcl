@@ -24,7 +24,8 @@ proc draw_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
 
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  save_image -resolution [expr {$width / 1600.0}] $::env(PICTURE_PNG)
+  set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+  save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
 }
 
 gui::show draw_picture false

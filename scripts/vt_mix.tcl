@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Vt mix of a netlist
+# Vt mix and cell count of a netlist
 
 proc fail {code text} {
     puts stderr "vt_mix: $text"
@@ -7,12 +7,13 @@ proc fail {code text} {
     exit $code
 }
 
-if {[llength $argv] < 1 || [llength $argv] > 2} {
-    puts stderr "usage: tclsh scripts/vt_mix.tcl NETLIST.v \[MAX_SLVT_PERCENT\]"
+if {[llength $argv] < 1 || [llength $argv] > 3} {
+    puts stderr "usage: tclsh scripts/vt_mix.tcl NETLIST.v \[MAX_SLVT_PERCENT\] \[MAX_CELLS\]"
     exit 2
 }
 set netlist [lindex $argv 0]
-set limit [expr {[llength $argv] == 2 ? double([lindex $argv 1]) : 25.0}]
+set limit [expr {[llength $argv] >= 2 ? double([lindex $argv 1]) : 25.0}]
+set ceiling [expr {[llength $argv] == 3 ? int([lindex $argv 2]) : 100000}]
 if {![file readable $netlist]} {
     fail 2 "cannot read $netlist"
 }
@@ -99,4 +100,12 @@ if {$share > $limit} {
     puts "VT_MIX FAIL"
     exit 1
 }
-puts [format "VT_MIX PASS: SLVT %.2f%% of cells, limit %g%%" $share $limit]
+
+# Hold the standard cells to the ceiling
+puts "FIGURE standard_cells $total"
+if {$total > $ceiling} {
+    puts stderr "vt_mix: $total standard cells, over the ceiling of $ceiling"
+    puts "VT_MIX FAIL"
+    exit 1
+}
+puts [format "VT_MIX PASS: SLVT %.2f%% of cells, limit %g%%, %d cells, ceiling %d" $share $limit $total $ceiling]

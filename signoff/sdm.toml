@@ -32,12 +32,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through the two-flop synchronizer in sdm_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "held high by case analysis through scan shift and capture"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
