@@ -97,7 +97,12 @@ vt-mix: $(RESULTS)/9_final.odb
 # Simulations that sign-off adds to these checks, each a target of its own
 -include tools/sim_checks.mk
 SIGNOFF_SIMULATIONS ?= $(if $(wildcard tools/sim_checks.mk),sim-reset sim-scan)
-CHECKS := check clone-check stage-report clock-report vt-mix $(SIGNOFF_SIMULATIONS)
+CHECKS := check clone-check stage-report clock-report vt-mix equiv-layout $(SIGNOFF_SIMULATIONS)
+
+# Equivalence of the placed, scanned and cloned netlist with the RTL
+.PHONY: equiv-layout
+equiv-layout: $(RESULTS)/4_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/4_place.v
 
 .PHONY: checks
 checks: $(CHECKS)
@@ -159,13 +164,14 @@ handoff: $(HANDOFF_VIEWS)
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/sdm.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	rm -rf $(RESULTS)
 	$(MAKE) layout handoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a check failed"; fi; \
 	exit $$status
@@ -185,8 +191,8 @@ bumps: $(RESULTS)/9_final.def scripts/bump_sources.py
 	done; done
 
 # Netlist of a layout, written from its DEF
-$(RESULTS)/%.v: $(RESULTS)/%.def scripts/write_netlist.tcl
-	NETLIST_DEF=$< NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(LOGS)/$*_netlist.log 2>&1 \
+$(RESULTS)/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
+	NETLIST_DEF=$(RESULTS)/$*.def NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(LOGS)/$*_netlist.log 2>&1 \
 	    || { tail -20 $(LOGS)/$*_netlist.log; exit 1; }
 
 # Continuous integration
@@ -207,9 +213,12 @@ ci-model:
 	python3 model/gen_cases.py --out $(CI_DIR)/cases
 	diff -r -q tests/cases $(CI_DIR)/cases
 
-ci-layout: $(RESULTS)/4_place.v
+# Equivalence is proved on the synthesized netlist. The placed netlist carries the register clones,
+# and its proof pairs 444 copied registers with nothing and ends undecided, so that proof stands
+# apart as equiv-layout, an open item, and sign-off's own checks judge the routed netlist.
+ci-layout: $(RESULTS)/4_place.odb
 	$(MAKE) check
-	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/4_place.v
+	$(MAKE) equiv
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def --out $(CI_DIR)/early -j $(SIGNOFF_JOBS)
 
 .PHONY: FORCE

@@ -1,0 +1,77 @@
+Verification
+============
+
+The testbench (``tb/sdm_tb.sv``) checks the macro at its ports against the reference model
+(``model/sdm_model.py``), which is bit-exact and cycle-exact to :doc:`specification`. The model
+writes each test case as a file of per-cycle inputs and expected outputs (``model/gen_cases.py``,
+into ``tests/cases/``). The bench drives the inputs cycle by cycle and compares every output in
+every cycle, so a wrong LLR, a wrong cycle or a stray ``out_valid`` all fail the run. It never looks
+inside the design. Each run prints ``FIGURE`` lines and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Bench runs
+----------
+
+.. table:: Runs of the testbench
+
+   ============== ======================================================================
+   run            contents
+   ============== ======================================================================
+   workload       back-to-back pairs of legal blocks on both lanes; gives
+                  ``amplitudes_per_cycle`` and the activity for power
+   config_sweep   a configuration committed at every word position of a pair, on
+                  back-to-back pairs, with strobes 3 and 4 cycles before ``in_first`` (R3, C1)
+   extremes       bound 0 and 31, tables (0 0 0), (7 7 7), equal and mixed entries, scales
+                  1 and 31, LLRs of −64, +63 and 0, the R1 block and the Gray-label block (C4)
+   errors         every protocol error and packet check, packets and a strobe before the
+                  first pair, a packet and a strobe in one cycle, two packets before a
+                  strobe, a packet word with ``in_valid`` low inside a pair (R2, R8)
+   reset          a reset in mid-traffic with a pair at r + 4, a reset of exactly three
+                  edges, and a reset with the clock stopped (R2, R4, C2)
+   random_1 to 3  random mixed traffic with gaps, errors, packets and strobes
+   ============== ======================================================================
+
+Every run that carries pairs prints ``latency_min_cycles`` and ``latency_max_cycles``, measured
+from ``in_first`` to ``out_first``.
+
+Assertions in the RTL
+---------------------
+
+Because the bench does not reach inside the design, the checks of internal rules are assertions
+in the RTL. They are enabled once ``rst_n`` is high and the internal reset has been released, so a
+random start state does not trip them.
+
+.. table:: Assertions
+
+   ======================= =================================================================
+   place                   rule
+   ======================= =================================================================
+   ``sdm_acs``             the selected metric is not below any valid operand in modulo order,
+                           and exactly one operand is selected (R1)
+   ``sdm_ram``             a read never addresses the word written in the same cycle (R6)
+   ``sdm_schedule``        every read of a pair follows its write and comes before the next
+                           pair's write of that address; the framing is intact (R6)
+   ``sdm``                 the two engines run in lockstep
+   ``sdm_posterior``       the engine's posterior depth matches the unit's
+   ======================= =================================================================
+
+Other simulations
+-----------------
+
+``make sim-reset`` runs ``tb/sdm_reset_tb.sv`` in the four-state simulator, from X, from a late
+reset and from a random start, and checks that no control output is unknown from the cycle the
+reset acts. ``make sim-scan`` writes the netlist of the routed layout, traces the eight scan chains
+and shifts a pattern through every chain, then captures once and shifts the result out. The model
+checks itself with ``python3 model/check_model.py`` (hand-worked blocks and an exhaustive max-log
+on short blocks).
+
+Known gaps
+----------
+
+* One mutant of the sign-off draw survives: the backward bank's clock-gate enable in engine 1
+  stuck at 1. The extra clock edges load only values that no output reads before they are
+  overwritten, so no input is known to reach it. This rests on reasoning and simulation, not on
+  a proof.
+* The case in which ``rst_n`` falls within a setup time of an edge is not simulated, because all
+  simulations here are zero-delay.
+* The scan capture check compares the shifted-out state with the captured one, not with the RTL's
+  next state, which is left to equivalence checking.
