@@ -95,8 +95,8 @@ vt-mix: $(RESULTS)/9_final.odb
 	tclsh scripts/vt_mix.tcl $(RESULTS)/sdm.v
 
 # Simulations that sign-off adds to these checks, each a target of its own
--include tools/sim_checks.mk
-SIGNOFF_SIMULATIONS ?= $(if $(wildcard tools/sim_checks.mk),sim-reset sim-scan)
+include tools/sim_checks.mk
+SIGNOFF_SIMULATIONS := sim-reset sim-scan
 CHECKS := check clone-check stage-report clock-report vt-mix equiv-layout $(SIGNOFF_SIMULATIONS)
 
 # Equivalence of the placed, scanned and cloned netlist with the RTL
@@ -198,7 +198,7 @@ $(RESULTS)/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
 # Continuous integration
 # The bench, coverage and mutants need only the sources. The flow then runs through placement,
 # which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or a
-# floating supply, and the placed netlist is proved equal to the RTL.
+# floating supply.
 CI_DIR := $(RESULTS)/ci
 
 .PHONY: ci ci-function ci-model ci-layout
