@@ -82,3 +82,8 @@ max = 96
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# Frozen outline at RTL freeze: die 205.956 x 139.320 um from the 54% utilization formula
+[[goal]]
+figure = "die_area_um2"
+max = 28694.0
