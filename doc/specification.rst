@@ -7,8 +7,11 @@ energy of at most the configured bound, counted in units of (a²−1)/8. For eac
 runs a max-log forward-backward pass over the 32-state energy trellis and turns the amplitude
 posteriors into refined amplitude-bit LLRs for the LDPC decoder. The sign LLR passes through.
 
-The macro is one flat hard macro on ASAP7 at 1.125 GHz, with two engines, about 55,000 standard
-cells and ten fakeregfile_128x64 SRAM macros. The DSP holds 128 copies. Ports, their timing and
+The macro is one flat hard macro on ASAP7 at 1.125 GHz, with two engines and ten
+fakeregfile_128x64 SRAM macros. The requirements estimate its size at about 50,000 standard cells.
+Trial synthesis corrected the planned size to 79,177 cells at ``ENGINES`` = 2, which the throughput
+needs (79,187 in run 1, 79,177 at the RTL freeze). Most of the difference lies in the posterior's unwrap and maximum trees, and in the
+inverters that keep every register's RTL polarity. The DSP holds 128 copies. Ports, their timing and
 every case in which two requests meet are given in :doc:`interface`. The floorplan and the clock
 and power plans are in :doc:`floorplan`.
 

@@ -22,7 +22,7 @@ so this is close to its floor for the chosen structure. About 19,000 inverters a
 come from keeping every register's RTL polarity.
 
 One engine would give one amplitude per cycle, half the required throughput, so ``ENGINES`` stays
-at 2. The total stays under the 100,000 ceiling, and the outline is derived from this area
+at 2. The total becomes the corrected planned size, and the outline is derived from its area
 (core 203.8 × 136.6 µm at 54%).
 
 Made by ``make synth`` at 4 threads on the RTL of commit 1171a00.

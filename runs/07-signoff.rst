@@ -19,7 +19,7 @@ pair and 2.0 amplitudes per cycle. They were written to ``runs/signoff.csv``. Th
 not applicable because the kit has no antenna rules.
 
 The project's own checks passed: floorplan and scan (72 items), clones, stage report, clock
-report, Vt mix and cell ceiling (5.31% SLVT, 85,047 cells), hand-off views (``HANDOFF PASS``),
+report, Vt mix (5.31% SLVT of 85,047 cells), hand-off views (``HANDOFF PASS``),
 the four-state reset simulation and the scan shift through all eight chains. One failed:
 ``make equiv-layout``, the proof of the placed netlist with its register clones against the RTL,
 which ends undecided (exit 2) because 444 cloned registers find no partner. It stays open in

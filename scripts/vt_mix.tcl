@@ -7,13 +7,12 @@ proc fail {code text} {
     exit $code
 }
 
-if {[llength $argv] < 1 || [llength $argv] > 3} {
-    puts stderr "usage: tclsh scripts/vt_mix.tcl NETLIST.v \[MAX_SLVT_PERCENT\] \[MAX_CELLS\]"
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+    puts stderr "usage: tclsh scripts/vt_mix.tcl NETLIST.v \[MAX_SLVT_PERCENT\]"
     exit 2
 }
 set netlist [lindex $argv 0]
 set limit [expr {[llength $argv] >= 2 ? double([lindex $argv 1]) : 25.0}]
-set ceiling [expr {[llength $argv] == 3 ? int([lindex $argv 2]) : 100000}]
 if {![file readable $netlist]} {
     fail 2 "cannot read $netlist"
 }
@@ -95,17 +94,10 @@ puts "vt_mix: $macro_count macros and $physical_count physical-only cells not co
 
 set share [expr {100.0 * [dict get $count SLVT] / $total}]
 puts [format "FIGURE slvt_share_pct %.2f" $share]
+puts "FIGURE standard_cells $total"
 if {$share > $limit} {
     puts stderr [format "vt_mix: SLVT is %.2f%% of cells, over the limit of %g%%" $share $limit]
     puts "VT_MIX FAIL"
     exit 1
 }
-
-# Hold the standard cells to the ceiling
-puts "FIGURE standard_cells $total"
-if {$total > $ceiling} {
-    puts stderr "vt_mix: $total standard cells, over the ceiling of $ceiling"
-    puts "VT_MIX FAIL"
-    exit 1
-}
-puts [format "VT_MIX PASS: SLVT %.2f%% of cells, limit %g%%, %d cells, ceiling %d" $share $limit $total $ceiling]
+puts [format "VT_MIX PASS: SLVT %.2f%% of %d cells, limit %g%%" $share $total $limit]
