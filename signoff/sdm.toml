@@ -44,3 +44,70 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Faults of the own checks
+# Each is planted in sign-off's copy of the build. A database fault is written by a script of
+# tests/faults/ through 'make fault-db', and AS_BUILT=1 keeps the checks from remaking the layout.
+[[fault]]
+name = "macro_turned"
+build = "make fault-db FAULT=macro_turned THREADS=2"
+command = "make check AS_BUILT=1 THREADS=2"
+says = "FAIL orientation:"
+needs = ["build/sdm/4_place.odb"]
+
+[[fault]]
+name = "clone_overload"
+build = "make fault-db FAULT=clone_overload THREADS=2"
+command = "make clone-check AS_BUILT=1 THREADS=2"
+says = "CHECK_CLONES FAIL"
+needs = ["build/sdm/9_final.odb"]
+
+[[fault]]
+name = "unbalanced_stage"
+build = "make fault-db FAULT=unbalanced_stage THREADS=2"
+command = "make stage-report AS_BUILT=1 THREADS=2"
+says = "engine 0 posterior stage 3:"
+needs = ["build/sdm/9_final.odb", "build/sdm/sdm.spef"]
+
+[[fault]]
+name = "port_register_off_tree"
+build = "make fault-db FAULT=port_register_off_tree THREADS=2"
+command = "make clock-report AS_BUILT=1 THREADS=2"
+says = "from the mean arrival"
+needs = ["build/sdm/9_final.odb", "build/sdm/sdm.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/sdm/sdm.v"
+command = "make vt-mix AS_BUILT=1"
+says = "over the limit of 25%"
+needs = ["build/sdm/sdm.v"]
+
+[[fault]]
+name = "chain_cut"
+build = "make fault-db FAULT=chain_cut THREADS=2"
+command = "make sim-scan THREADS=2"
+says = "reaches nothing"
+needs = ["build/sdm/9_final.odb", "build/sdm/9_final.def"]
+
+[[fault]]
+name = "falling_edge_flop"
+build = "make fault-db FAULT=falling_edge_flop THREADS=2"
+command = "make sim-scan THREADS=2"
+says = "BENCH FAIL"
+needs = ["build/sdm/9_final.odb", "build/sdm/9_final.def"]
+
+[[fault]]
+name = "reset_x_output"
+patch = "tests/faults/reset_x_output.patch"
+command = "make sim-reset THREADS=2"
+says = "control outputs unknown"
+
+[[fault]]
+name = "missing_view"
+build = "rm -f build/sdm/handoff/sdm_FF.lib"
+command = "make handoff AS_BUILT=1"
+says = "FAIL file/sdm_FF.lib"
+needs = ["build/sdm/9_final.def", "build/sdm/handoff/sdm.gds", "build/sdm/handoff/sdm.lef",
+         "build/sdm/handoff/sdm.v", "build/sdm/handoff/sdm_SS.spef", "build/sdm/handoff/sdm_TT.spef",
+         "build/sdm/handoff/sdm_FF.spef"]
