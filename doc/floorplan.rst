@@ -53,6 +53,21 @@ east, all flush with the outer edge, with 8 µm pin channels on their west sides
 placement blockages. A channel carries about 209 nets and the hold buffers of the SRAM inputs.
 Every macro's west edge lies on an M5 track, which the router needs to reach the M4 pins cleanly.
 
+.. figure:: floorplan.png
+   :alt: Placed cells of the final layout, coloured by unit
+
+   Placed cells of the final layout with the routing hidden. Engine 0 is drawn in the full colour
+   of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers only, so every
+   other cell takes the unit of the nearest register that it feeds. You can redraw the picture
+   from the final DEF with ``make floorplan-picture``.
+
+The SRAM row of engine 0 stands on the north edge and that of engine 1 on the south edge, and the
+hatched pin channels lie west of each macro. Both forward recursions fill the west end of their
+halves around the input strip, and the posterior of engine 0 takes the centre of the die between
+the rows, with its backward recursion to the east. Placement has no region for a unit, so east of
+the rows engine 1 is not a mirror image of engine 0. Its backward recursion lies in the north-east
+corner, above its posterior in the south-east.
+
 Registers that drive more than 32 loads are cloned after global placement, with their loads split
 by location, before the scan chains are stitched. ``build/sdm/reports/clones.rpt`` lists each
 register with its slack before and after.
