@@ -100,7 +100,14 @@ vt-mix: $(call built,$(RESULTS)/9_final.odb)
 
 # Simulations that sign-off adds to these checks, each a target of its own
 include tools/sim_checks.mk
-SIGNOFF_SIMULATIONS := sim-reset sim-scan
+SIGNOFF_SIMULATIONS := sim-reset sim-scan sim-gates
+
+# Bench runs with the clock-gate window check bound into the testbench
+# The check probes the gated clocks inside the design, which sign-off's own bench may not do, so it
+# runs beside the bench rather than in it.
+.PHONY: sim-gates
+sim-gates:
+	$(MAKE) sim BENCH_FILES="$(BENCH_FILES) tb/sdm_gate_check.sv" SIM_DIR=$(BUILD_DIR)/sim-gates
 CHECKS := check clone-check stage-report clock-report vt-mix equiv-layout $(SIGNOFF_SIMULATIONS)
 
 # Equivalence of the placed, scanned and cloned netlist with the RTL

@@ -301,6 +301,45 @@ so the decoder sees a truncated pair and must drop it. The shadow and active set
 defaults, and a packet that arrives before the internal reset ends is lost. The first pair after
 the reset may start in cycle r + 4 and is processed normally.
 
+Clock gates
+-----------
+
+Each engine gates the clock of its forward, backward and posterior banks, and the parser gates
+the clock of the shadow and active sets. A gate latches its enable while ``clk`` is low and
+passes a rising edge of ``clk`` whole or not at all. In the table, u is the cycle of a pair's first
+word and t is the cycle of a packet or strobe, and edges are counted as in the pair schedule.
+
+.. table:: Clock gates in normal operation
+
+   ================= ============================================== ==============================
+   gate              registers                                      open at edges
+   ================= ============================================== ==============================
+   forward           forward branch metrics and recursion, the      u + 3 to u + 67
+                     word's LLRs held for the memory write
+   backward          read word, backward branch metrics and         u + 69 to u + 134
+                     recursion
+   posterior         posterior operands, posterior, output pad and  u + 70 to u + 149
+                     sign delay
+   configuration     shadow and active sets                         t + 4, for an accepted packet
+                                                                    or a strobe in cycle t
+   ================= ============================================== ==============================
+
+The forward gate opens at the edge at which the engine takes the pair's first word and closes one
+edge after it takes the last. The backward gate opens when the read register takes the first word
+read back and closes two edges after it takes the last. The posterior gate opens one edge after
+the backward gate and closes one edge after the engine's output register has taken the pair's last
+LLR. A rejected packet opens no gate.
+
+At all other edges a gate is closed. Because the windows of back-to-back pairs meet or overlap,
+the engine gates stay open through a stream of pairs. A gap of g cycles between two pairs closes
+the forward gate for g − 1 edges, the backward gate for g − 2 edges and the posterior gate for
+g − 16 edges, where these counts are positive. All gates are closed while the macro is idle.
+
+While the internal reset acts (edges a + 2 to r + 3 in the reset timing table), all gates are
+open, because the synchronous resets and the default sets must reach the gated registers. The
+reset ends the windows of the pairs, packets and strobes in flight, and after it the gates stay
+closed until new work arrives. A high ``scan_en`` opens all gates.
+
 Scan and test
 -------------
 

@@ -60,17 +60,27 @@ Other simulations
 ``make sim-reset`` runs ``tb/sdm_reset_tb.sv`` in the four-state simulator, from X, from a late
 reset and from a random start, and checks that no control output is unknown from the cycle the
 reset acts. ``make sim-scan`` writes the netlist of the routed layout, traces the eight scan chains
-and shifts a pattern through every chain, then captures once and shifts the result out. The model
+and shifts a pattern through every chain, then captures once and shifts the result out.
+``make sim-gates`` runs the eight bench runs with the clock-gate check bound in. The model
 checks itself with ``python3 model/check_model.py`` (hand-worked blocks and an exhaustive max-log
 on short blocks).
 
 Known gaps
 ----------
 
-* One mutant of the sign-off draw survives: the backward bank's clock-gate enable in engine 1
-  stuck at 1. The extra clock edges load only values that no output reads before they are
-  overwritten, so no input is known to reach it. This rests on reasoning and simulation, not on
-  a proof.
+* In the mutant of the sign-off draw in which the backward bank's clock-gate enable in engine 1
+  is stuck at 1, the extra clock edges load only values that no output reads before they are
+  overwritten. No input is known to make it change an output, which rests on reasoning and
+  simulation, not on a proof. The clock-gate check (``tb/sdm_gate_check.sv``) kills it. The
+  check is bound into the testbench, probes the seven gated clocks and fails when a gate runs or
+  stays still against the windows in the specification's section on clock gates. Run it with
+  ``make sim-gates``, which ``make signoff`` runs too. It passes all eight runs on the RTL, and on
+  the mutant every run fails at edge 7, the first idle edge after the reset. Sign-off's faults
+  check plants the mutant (``tests/faults/backward_gate_stuck.patch``) and sees it caught. Sign-off
+  still counts the mutant as a survivor, because its bench must not reach inside the design and
+  its mutant runs use a flattened netlist. ``signoff run signoff/sdm.toml --only bench,mutants``
+  catches 29 of the 30 mutants over all modules (one more proved equivalent and one set aside)
+  and 20 of the 20 in control logic.
 * The case in which ``rst_n`` falls within a setup time of an edge is not simulated, because all
   simulations here are zero-delay.
 * The scan capture check compares the shifted-out state with the captured one, not with the RTL's

@@ -111,3 +111,9 @@ says = "FAIL file/sdm_FF.lib"
 needs = ["build/sdm/9_final.def", "build/sdm/handoff/sdm.gds", "build/sdm/handoff/sdm.lef",
          "build/sdm/handoff/sdm.v", "build/sdm/handoff/sdm_SS.spef", "build/sdm/handoff/sdm_TT.spef",
          "build/sdm/handoff/sdm_FF.spef"]
+
+[[fault]]
+name = "backward_gate_stuck"
+patch = "tests/faults/backward_gate_stuck.patch"
+command = "make sim-gates THREADS=2"
+says = "backward gate ran at edge"
