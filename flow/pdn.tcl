@@ -11,9 +11,11 @@ proc add_straps {grid layer} {
 }
 
 # Build the core grid
-# The M8 and M9 mesh spreads the bump current over the block. At 3 to 5 W/mm2 the core draws up
-# to about 0.2 A a rail, so each rail has a 1.6 um strap every 8 um on both layers. The M9 straps
-# are the block's supply pins, where the bumps land.
+# The M8 and M9 mesh spreads the bump current over the block, and the M9 straps are the block's
+# supply pins, where the bumps land. Both layers carry only power, so their straps are as wide as
+# the kit allows (2 um) at a 6.4 um pitch for each rail. The M7 pitch is below the SRAM width, so
+# that every SRAM has an M7 strap of each rail above it; with a 10.8 um pitch half the SRAMs had
+# none of one rail and drew it sideways through M6.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $power(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $power(rail_width) -followpins

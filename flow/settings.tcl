@@ -56,9 +56,9 @@ set pins(middle_span) 6.0
 set power(rail_width) 0.018
 set power(m5) {0.12 2.16 1.5}
 set power(m6) {0.288 4.32 1.504}
-set power(m7) {0.544 10.8 2.0}
-set power(m8) {1.6 8.0 2.0}
-set power(m9) {1.6 8.0 2.0}
+set power(m7) {0.544 5.4 2.0}
+set power(m8) {2.0 6.4 2.0}
+set power(m9) {2.0 6.4 2.0}
 set power(m6_m7_cut_pitch) {0.34 0.08}
 set power(m7_m8_cut_pitch) 0.08
 set power(m8_m9_cut_pitch) 0.114
