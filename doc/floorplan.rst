@@ -37,16 +37,19 @@ Placement of units
    ================================ ==============================================================
    region                           contents
    ================================ ==============================================================
-   west strip                       input port registers, scaling, parser
-   north half                       engine 0 (lane 0)
-   south half                       engine 1 (lane 1), mirrored about the horizontal centre line
-   outer edge of each half          the four α SRAMs in a row, pins facing west, channels of at
-                                    least 6 µm (R0 in the north, MX in the south)
-   west of each half                LLR SRAM and the forward recursion
-   centre side of the α row         backward recursion, with the posterior to its east
+   north and south edges            the SRAM rows of engine 0 (north, R0) and engine 1 (south,
+                                    MX), each the LLR SRAM and four α SRAMs, pins facing west
+   west strip                       input port registers, scaling, parser and reset synchronizer
+   west end of each half            the forward recursion of that half's engine
+   centre, between the SRAM rows    posterior of engine 0
+   east of the centre               backward recursion of engine 0, then the backward recursion
+                                    (north-east) and posterior (south-east) of engine 1
    east strip                       output registers within 10 µm of the pins, the
                                     ``dec_frame_start`` capture register
    ================================ ==============================================================
+
+Only the SRAMs, the pin channels and the east port registers are held in place by the flow. The
+logic of the engines is placed freely, so the two halves are not mirror images of each other.
 
 In each half the LLR SRAM stands at the west end of the row and the four α SRAMs follow it to the
 east, all flush with the outer edge, with 8 µm pin channels on their west sides under soft
@@ -61,16 +64,15 @@ Every macro's west edge lies on an M5 track, which the router needs to reach the
    other cell takes the unit of the nearest register that it feeds. You can redraw the picture
    from the final DEF with ``make floorplan-picture``.
 
-The SRAM row of engine 0 stands on the north edge and that of engine 1 on the south edge, and the
-hatched pin channels lie west of each macro. Both forward recursions fill the west end of their
-halves around the input strip, and the posterior of engine 0 takes the centre of the die between
-the rows, with its backward recursion to the east. Placement has no region for a unit, so east of
-the rows engine 1 is not a mirror image of engine 0. Its backward recursion lies in the north-east
-corner, above its posterior in the south-east.
+The hatched pin channels lie west of each macro. Both forward recursions fill the west end of
+their halves around the input strip, and the posterior of engine 0 takes the centre of the die
+between the rows, with its backward recursion to the east. Engine 1's backward recursion lies in
+the north-east corner, above its posterior in the south-east.
 
 Registers that drive more than 32 loads are cloned after global placement, with their loads split
-by location, before the scan chains are stitched. ``build/sdm/reports/clones.rpt`` lists each
-register with its slack before and after.
+by location, before the scan chains are stitched. ``runs/clones.rpt`` lists each register with its
+load count and its slack before cloning and after routing, and ``runs/stage_report.rpt`` gives the
+stage balance of both recursions and the posterior (``make runs-reports``).
 
 Pins
 ----
