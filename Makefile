@@ -108,7 +108,7 @@ SIGNOFF_SIMULATIONS := sim-reset sim-scan sim-gates
 .PHONY: sim-gates
 sim-gates:
 	$(MAKE) sim BENCH_FILES="$(BENCH_FILES) tb/sdm_gate_check.sv" SIM_DIR=$(BUILD_DIR)/sim-gates
-CHECKS := check clone-check stage-report clock-report vt-mix equiv-layout $(SIGNOFF_SIMULATIONS)
+CHECKS := check clone-check stage-report clock-report vt-mix equiv-layout handoff-compare $(SIGNOFF_SIMULATIONS)
 
 # Equivalence of the placed, scanned and cloned netlist with the RTL
 .PHONY: equiv-layout
@@ -204,6 +204,24 @@ $(HANDOFF)/sdm_%.lib $(HANDOFF)/sdm_%.spef: $(SUMS)/handoff.sum $(RESULTS)/9_fin
 .PHONY: handoff
 handoff: $(call built,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) --def $(RESULTS)/9_final.def
+
+# Time the flat layout and each timing view alike, one session a corner, side and port convention
+# The ideal ports have no driving cell, as the views were written. The driven ports have the
+# driving cell of the functional constraints on both sides.
+COMPARE_DIR ?= $(RESULTS)/compare
+COMPARE_CONVENTIONS := ideal driven
+
+.PHONY: handoff-compare
+handoff-compare: $(call built,$(HANDOFF_VIEWS))
+	@mkdir -p $(COMPARE_DIR)
+	@for corner in $(HANDOFF_CORNERS); do for convention in $(COMPARE_CONVENTIONS); do for side in design model; do \
+	    log=$(COMPARE_DIR)/$${side}_$${convention}_$$corner.log; \
+	    echo "handoff-compare: $$side side at $$corner, $$convention ports, log in $$log"; \
+	    SDM_CORNER=$$corner COMPARE_SIDE=$$side COMPARE_CONVENTION=$$convention COMPARE_DIR=$(COMPARE_DIR) \
+	        $(LAYOUT) scripts/compare_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done; done
+	set -o pipefail; python3 scripts/compare_views.py $(COMPARE_DIR) --corners $(HANDOFF_CORNERS) \
+	    --conventions $(COMPARE_CONVENTIONS) --sdc $(SDC_FILES) | tee $(COMPARE_DIR)/compare.rpt
 
 # Rebuild from nothing, then run sign-off and the checks
 # Every check runs even when one before it fails, and the target fails if any did.

@@ -2,6 +2,8 @@
 """Hand-off view check"""
 
 import argparse
+import collections
+import fnmatch
 import gzip
 import os
 import re
@@ -112,79 +114,196 @@ def read_lef(path):
     return size, pins
 
 
-def read_liberty(path):
-    """The cell's pins with direction, clock flag and timing types, and its clock-to-output range."""
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt") as handle:
-        text = handle.read()
-    cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
-    pins = {}
-    for match in re.finditer(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', text):
+def blocks(text, pattern):
+    """Name and body of each group that the pattern opens, up to its closing brace."""
+    for match in re.finditer(pattern, text):
         start = match.end()
         depth = 1
         index = start
         while depth and index < len(text):
             depth += {"{": 1, "}": -1}.get(text[index], 0)
             index += 1
-        body = text[start:index]
+        if depth:
+            sys.exit(f"check_handoff: unclosed group at '{match.group(0)}'")
+        yield match.group(1) if match.groups() else None, text[start:index]
+
+
+def read_liberty(path):
+    """The cell's pins with direction, clock flag, timing arcs and its clock-to-output range."""
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
+    pins = {}
+    for name, body in blocks(text, r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{'):
         direction = re.search(r"\bdirection\s*:\s*(\w+)", body)
-        pins[match.group(1)] = {
+        arcs = set()
+        for _, timing in blocks(body, r"\btiming\s*\(\s*\)\s*\{"):
+            kind = re.search(r"\btiming_type\s*:\s*(\w+)", timing)
+            related = re.search(r'\brelated_pin\s*:\s*"?(\w+)"?', timing)
+            arcs.add((kind.group(1) if kind else None, related.group(1) if related else None))
+        pins[name] = {
             "direction": direction.group(1).upper() if direction else None,
             "clock": re.search(r"\bclock\s*:\s*true", body) is not None,
-            "timing": set(re.findall(r"\btiming_type\s*:\s*(\w+)", body)),
-            "related": set(re.findall(r'\brelated_pin\s*:\s*"?(\w+)"?', body)),
+            "timing": {kind for kind, _ in arcs},
+            "arcs": arcs,
             "clock_to_output": [float(value) for value in re.findall(
                 r'timing_type\s*:\s*rising_edge;.*?cell_rise\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.eE+]+)', body, re.S)],
         }
     return cell.group(1) if cell else None, pins
 
 
-def verilog_ports(path, top):
-    """Port bits of the netlist's top module and the count of fill and tap instances."""
-    ports = {}
-    physical = 0
-    in_top = False
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|/\*.*?\*/|//[^\n]*|\S", re.S)
+
+
+def read_netlist(path, top):
+    """Port bits, instance count by cell and pin count by net of the netlist's top module."""
     with open(path) as handle:
-        for line in handle:
-            if re.match(rf"\s*module\s+{top}\b", line):
-                in_top = True
-            elif in_top:
-                declaration = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", line)
-                if declaration:
-                    direction, msb, lsb, name = declaration.groups()
-                    for bit in bits(name, int(msb) if msb else None, int(lsb) if lsb else None):
-                        ports[bit] = DIRECTIONS[direction]
-                if re.match(r"\s*endmodule", line):
-                    in_top = False
-            if re.match(r"\s*(FILLER|TAPCELL|DECAP)\w*\s", line):
-                physical += 1
-    return ports, physical
+        tokens = [token for token in TOKEN.findall(handle.read()) if not token.startswith(("//", "/*"))]
+    tokens.append("")
+    ports = {}
+    buses = {}
+    cells = collections.Counter()
+    nets = collections.Counter()
+    position = 0
+
+    def fail(reason):
+        sys.exit(f"check_handoff: {path}: {reason} near '{' '.join(tokens[position:position + 8])}'")
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens) - 1:
+            fail("unexpected end")
+        token = tokens[position]
+        if expected is not None and token != expected:
+            fail(f"'{expected}' expected")
+        position += 1
+        return token
+
+    def name(token):
+        return token[1:] if token.startswith("\\") else token
+
+    def declared_range():
+        if tokens[position] != "[":
+            return None
+        take("[")
+        msb = int(take())
+        take(":")
+        lsb = int(take())
+        take("]")
+        return msb, lsb
+
+    # Count each net that a connection names
+    def connect(closing):
+        while tokens[position] != closing:
+            token = take()
+            if token in ("{", "}", ","):
+                continue
+            if re.match(r"\d*'", token) or token.isdigit():
+                continue
+            net = name(token)
+            if tokens[position] == "[":
+                take("[")
+                net = f"{net}[{take()}]"
+                take("]")
+                nets[net] += 1
+            elif net in buses:
+                for bit in bits(net, *buses[net]):
+                    nets[bit] += 1
+            else:
+                nets[net] += 1
+
+    while tokens[position] and not (tokens[position] == "module" and name(tokens[position + 1]) == top):
+        position += 1
+    if not tokens[position]:
+        sys.exit(f"check_handoff: no module {top} in {path}")
+    take("module")
+    take()
+    while take() != ";":
+        pass
+    while tokens[position] != "endmodule":
+        keyword = take()
+        if keyword in DIRECTIONS or keyword == "wire":
+            span = declared_range()
+            while True:
+                net = name(take())
+                if span:
+                    buses[net] = span
+                for bit in bits(net, *span) if span else [net]:
+                    nets.setdefault(bit, 0)
+                    if keyword in DIRECTIONS:
+                        ports[bit] = DIRECTIONS[keyword]
+                        nets[bit] += 1
+                if take() == ";":
+                    break
+        elif re.match(r"[A-Za-z_\\]", keyword) and keyword != "assign":
+            cells[keyword] += 1
+            take()
+            take("(")
+            while tokens[position] != ")":
+                take(".")
+                take()
+                take("(")
+                connect(")")
+                take(")")
+                if tokens[position] == ",":
+                    take(",")
+            take(")")
+            take(";")
+        else:
+            position -= 1
+            fail("statement not handled")
+    return ports, cells, nets
 
 
-def spef_port_names(path):
-    """Port names of a SPEF, with the name map resolved."""
+def read_spef(path):
+    """Design name, port names and the name of every *D_NET, with the name map resolved."""
     names = {}
     ports = set()
+    nets = set()
     design = None
     section = None
     with open(path) as handle:
         for line in handle:
-            if line.startswith("*DESIGN "):
-                design = line.split()[1].strip('"')
-            elif line.startswith("*NAME_MAP"):
+            if not line.startswith("*"):
+                if section == "ports" and line.strip():
+                    name = line.split()[0]
+                    ports.add(names.get(name, name).replace("\\", ""))
+                continue
+            words = line.split()
+            if words[0] == "*D_NET":
+                nets.add(names.get(words[1], words[1]).replace("\\", ""))
+                section = None
+            elif words[0] == "*DESIGN":
+                design = words[1].strip('"')
+            elif words[0] == "*NAME_MAP":
                 section = "names"
-            elif line.startswith("*PORTS"):
+            elif words[0] == "*PORTS":
                 section = "ports"
-            elif line.startswith("*D_NET") or line.startswith("*POWER_NETS") or line.startswith("*GROUND_NETS"):
-                break
-            elif section == "names" and line.startswith("*"):
-                words = line.split()
-                if len(words) == 2:
-                    names[words[0]] = words[1]
-            elif section == "ports" and line.strip():
-                name = line.split()[0]
-                ports.add(names.get(name, name).replace("\\", ""))
-    return design, ports
+            elif words[0] in ("*POWER_NETS", "*GROUND_NETS"):
+                section = None
+            elif section == "names" and len(words) == 2:
+                names[words[0]] = words[1]
+            elif section == "ports":
+                ports.add(names.get(words[0], words[0]).replace("\\", ""))
+    return design, ports, nets
+
+
+def hold_free_ports(sdc, names):
+    """Ports that a false path covering hold starts from, with nothing to narrow it."""
+    free = set()
+    for line in sdc.splitlines():
+        match = re.match(r"\s*set_false_path\s+(.*)", line)
+        if not match or re.search(r"-(to|through)\b", line):
+            continue
+        options = match.group(1).split()
+        if "-setup" in options and "-hold" not in options:
+            continue
+        source = re.search(r"-from\s+\[get_ports\s+\{?([^\]}]+)\}?\]", line)
+        if source:
+            for pattern in source.group(1).split():
+                free.update(fnmatch.filter(names, pattern))
+    return free
 
 
 def main():
@@ -193,6 +312,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the layout")
     parser.add_argument("--rtl", default="rtl/sdm.sv", help="RTL file of the top module")
     parser.add_argument("--top", default="sdm")
+    parser.add_argument("--sram-cell", default="fakeregfile_128x64", help="cell of the SRAM macros")
+    parser.add_argument("--srams", type=int, default=10, help="number of SRAM macros in the netlist")
     args = parser.parse_args()
 
     # Check that every view is there
@@ -251,6 +372,8 @@ def main():
               f"USE {pin['use']} on {'/'.join(sorted(pin['layers']))}, {len(pin['rects'])} shapes" if pin else "missing")
 
     # Check the timing views
+    handoff_sdc = open(os.path.join(args.handoff, f"{args.top}.sdc")).read()
+    hold_free = hold_free_ports(handoff_sdc, list(ports))
     clock_to_output = {}
     for corner in CORNERS:
         path = os.path.join(args.handoff, f"{args.top}_{corner}.lib")
@@ -267,11 +390,23 @@ def main():
         tree = clock is not None and "max_clock_tree_path" in clock["timing"]
         check(f"lib/{corner}/clk", flagged and tree, "no clk pin" if clock is None else
               f"clock attribute {'set' if flagged else 'missing'}, tree delay {'given' if tree else 'missing'}")
-        untimed = sorted(port for port, direction in ports.items() if port != "clk" and port in lib_pins
-                         and not (lib_pins[port]["timing"] & {"setup_rising", "rising_edge"}
-                                  and "clk" in lib_pins[port]["related"]))
-        check(f"lib/{corner}/arcs", not untimed, "every other port timed against clk" if not untimed
-              else f"no arc to clk at {', '.join(untimed[:8])}")
+        outputs = [port for port, direction in ports.items() if direction == "OUTPUT" and port in lib_pins]
+        inputs = [port for port, direction in ports.items() if direction == "INPUT" and port != "clk" and port in lib_pins]
+        untimed = sorted(port for port in outputs if ("rising_edge", "clk") not in lib_pins[port]["arcs"])
+        check(f"lib/{corner}/clock_to_output", outputs and not untimed,
+              f"{len(outputs) - len(untimed)} of {len(outputs)} outputs with a rising_edge arc from clk"
+              + (f", none at {', '.join(untimed[:8])}" if untimed else ""))
+        untimed = sorted(port for port in inputs if ("setup_rising", "clk") not in lib_pins[port]["arcs"])
+        check(f"lib/{corner}/setup", inputs and not untimed,
+              f"{len(inputs) - len(untimed)} of {len(inputs)} inputs with a setup_rising arc to clk"
+              + (f", none at {', '.join(untimed[:8])}" if untimed else ""))
+        # A port whose hold the constraints declare false gets no hold arc in the model.
+        expected = [port for port in inputs if port not in hold_free]
+        untimed = sorted(port for port in expected if ("hold_rising", "clk") not in lib_pins[port]["arcs"])
+        check(f"lib/{corner}/hold", expected and not untimed,
+              f"{len(expected) - len(untimed)} of {len(expected)} inputs with a hold_rising arc to clk"
+              + (f", none at {', '.join(untimed[:8])}" if untimed else "")
+              + (f"; hold false in {args.top}.sdc: {', '.join(sorted(hold_free))}" if hold_free else ""))
         values = [value for pin in lib_pins.values() for value in pin["clock_to_output"]]
         clock_to_output[corner] = max(values) if values else None
 
@@ -285,20 +420,42 @@ def main():
     # Check the netlist
     netlist = os.path.join(args.handoff, f"{args.top}.v")
     print(f"check_handoff: reading {netlist}")
-    netlist_ports, physical = verilog_ports(netlist, args.top)
+    netlist_ports, cells, nets = read_netlist(netlist, args.top)
     differ = sorted(set(ports.items()) ^ set(netlist_ports.items()))
     check("netlist/ports", not differ, f"{len(netlist_ports)} port bits as in the RTL" if not differ
           else f"differ at {', '.join(name for name, _ in differ[:8])}")
+    physical = sum(count for cell, count in cells.items() if re.match(r"(FILLER|TAPCELL|DECAP)", cell))
     check("netlist/physical", physical == 0, f"{physical} fill, tap or decap instances")
+    srams = cells.get(args.sram_cell, 0)
+    check("netlist/srams", srams == args.srams, f"{srams} {args.sram_cell} instances, {args.srams} expected")
+
+    # Find the nets that each SPEF must hold
+    # The SPEF writer leaves out a net with fewer than two pins, because it has no wire. These are
+    # outputs that drive nothing, such as the unused carry of a full adder or an SRAM read bit that
+    # nothing reads. Supply nets are left out too, because only signal nets are extracted.
+    supplies = {name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")}
+    wired = {net for net, count in nets.items() if count >= 2 and net not in supplies}
+    unused = sum(1 for net, count in nets.items() if count == 0 and net not in supplies)
+    single = sum(1 for net, count in nets.items() if count == 1 and net not in supplies)
+    print(f"check_handoff: {len(nets)} nets in {args.top}.v, {len(wired)} with two or more pins, "
+          f"{single} with one, {unused} with none")
 
     # Check the parasitics
     for corner in CORNERS:
         path = os.path.join(args.handoff, f"{args.top}_{corner}.spef")
-        design, spef_ports_found = spef_port_names(path)
+        print(f"check_handoff: reading {path}")
+        design, spef_ports_found, spef_nets = read_spef(path)
         missing = sorted(port for port in ports if port not in spef_ports_found)
-        check(f"spef/{corner}", design == args.top and not missing,
+        check(f"spef/{corner}/ports", design == args.top and not missing,
               f"design {design}, {len(ports) - len(missing)} of {len(ports)} ports"
               + (f", missing {', '.join(missing[:8])}" if missing else ""))
+        missing = sorted(wired - spef_nets)
+        unknown = sorted(spef_nets - set(nets))
+        check(f"spef/{corner}/nets", spef_nets and not missing and not unknown,
+              f"{len(spef_nets)} *D_NET, {len(wired) - len(missing)} of {len(wired)} nets with two or more pins"
+              + f" ({single + unused} with fewer left out)"
+              + (f", missing {', '.join(missing[:8])}" if missing else "")
+              + (f", {len(unknown)} not in {args.top}.v: {', '.join(unknown[:8])}" if unknown else ""))
 
     # Check that the constraints stand alone
     for mode, name in (("func", f"{args.top}.sdc"), ("shift", f"{args.top}_shift.sdc")):
