@@ -19,6 +19,9 @@ and runs 5 and 7 are the sign-off command's own figures.
    5    08bcc0e  sign-off            +44.0      0        +7.0               0         0         12,906 µm²   ``05-first-signoff.rst``
    6    2ce761a  IR at 16 offsets    none       none     none               none      none      none         ``06-ir-offsets.rst``
    7    208293f  sign-off            +44.0      0        +7.0               0         0         12,906 µm²   ``07-signoff.rst``
+   8    aaba137  IR at 16 offsets    +21.6      0        +7.1               0         0         none         ``08-power-grid.rst``
+                     (new grid)          (flow)
+   9    aaba137  sign-off            +28.7      0        +6.9               0         0         12,935 µm²   ``09-signoff-grid.rst``
    ==== ======== =================== ========== ======== ================== ========= ========= ============ =====================================
 
 ``signoff.csv`` holds the main figures of the last recorded whole run, which the sign-off command's
