@@ -26,12 +26,12 @@ Findings of the first review
    R4   serious  no ASAP7 scan flop has an asynchronous reset,    two DFFASRHQNx1 synchronizer flops stay out of   equivalence of the scanned netlist, scan
                  so a scan swap of every flop loses the clear      scan; all other registers reset synchronously;   shift simulation, bench run ``reset``
                                                                    ``rst_n`` is held high in shift mode             (reset with the clock stopped)
-   R5   serious  5% to 8% static drop at 3 to 5 W/mm² with one    sources at the bump pads' footprints on M9,      run 5: sign-off ``power`` and ``ir`` on the
-                 source point a bump                               bump rows over the α rows, M7 to M9 mesh sized   routed layout, 2.31% at 5.2 W/mm², drop
-                                                                   from the workload                                maps in the run record
+   R5   serious  5% to 8% static drop at 3 to 5 W/mm² with one    sources at the bump pads' footprints on M9,      runs 5 and 9: sign-off ``power`` and ``ir``
+                 source point a bump                               bump rows over the α rows, M7 to M9 mesh sized   on the routed layout, 2.31% before and
+                                                                   from the workload                                1.29% after the grid change of run 8
    R6   minor    latency padding between the passes makes the     the read window W + 63 to W + 65 is stated and   RTL assertion on every SRAM read, bench run
                  backward pass read A0 after pair p+2 overwrote   the design reads at W + 64; padding goes after   ``workload`` (back-to-back pairs)
-                 it                                                the posterior
+                 it                                               the posterior
    R7   minor    one engine gives 144 G amplitudes/s for the DSP  ``ENGINES`` = 1 is a trial-synthesis point only  ``FIGURE amplitudes_per_cycle`` = 2.0
                  against 256 G
    R8   minor    a rejected packet shows at no port, and a range  ``out_cfg_err`` pulses once for each rejected     bench run ``errors`` (each check fires)
@@ -58,10 +58,12 @@ Cases of the second review
                                                                    stated
    C2   serious  ``rst_n`` falls in mid-traffic and the           two ordinary flops follow the synchronizer, and  bench run ``reset`` (reset in mid-traffic,
                  synchronizer's asynchronous clear reaches D-side  every synchronous reset and gate enable comes    outputs low from cycle a + 3)
-                 reset logic and gate enables at a random time     from the second, so assertion is synchronous too
-   C3   serious  copies abutted on the DSP see the 50 µm bump     IR analysis with the bump pattern shifted        run 6: sign-off's ir check at sixteen
-                 pattern shifted against the one signed off,       across a full pitch in x and y, mesh sized for   offsets across a full pitch, worst 2.98%
-                 because the die is not a multiple of the pitch    the worst offset                                 at (0, 25 µm)
+                 reset logic and gate enables at a random time     from the second, so assertion is synchronous
+                                                                   too
+   C3   serious  copies abutted on the DSP see the 50 µm bump     IR analysis with the bump pattern shifted        runs 6 and 8: sign-off's ir check at
+                 pattern shifted against the one signed off,       across a full pitch in x and y, mesh sized for   sixteen offsets across a full pitch, worst
+                 because the die is not a multiple of the pitch    the worst offset; M7 straps over every SRAM and  2.98% before and 1.65% after the grid
+                                                                   2 µm M8 and M9 straps (run 8)                    change
    C4   serious  amplitude bit labels undefined: a Gray demapper  Gray labels (00, 01, 11, 10 for magnitudes 1,    bench run ``extremes`` (ten amplitude-5
                  sends 11 for amplitude 5, which a binary-label    3, 5, 7) and LLR polarity are stated, and used   and 22 amplitude-1 symbols, LLRs ±8)
                  macro reads as 7                                  in the model and the RTL

@@ -68,7 +68,7 @@ Scaling
 The amplitude-bit LLRs are scaled before the trellis. The scale field c is 5 bits, unsigned, in
 units of 1/8 (c = 8 is a gain of 1). For an input LLR x, with the product p = x · c,
 
-   L = sign(p) · floor((|p| + 4) / 8), then saturated to ±S,
+   L = sign(p) · floor((\|p\| + 4) / 8), then saturated to ±S,
 
 which rounds half away from zero. S is 7 (derivation below). An erased amplitude has x = 0 for
 all three LLRs. The sign LLR is not scaled.

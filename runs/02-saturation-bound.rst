@@ -7,14 +7,14 @@ breaks for energy tables that the parser accepts.
 
 .. table:: Largest true operand difference of one compare-select, all 512 tables, bounds 20 and 31
 
-   ==== ======================= ===================== ===============================
-   S    compare operands        unwrap step           tables over 127
-   ==== ======================= ===================== ===============================
+   ==== ======================= ====================== ===============================
+   S    compare operands        unwrap step            tables over 127
+   ==== ======================= ====================== ===============================
    14   210 = 15S, table 1 1 7  154 = 11S, table 0 1 7 110 of 512
-   9    135 = 15S               99                    13
-   8    120                     88                    0
-   7    105 = 15S               77                    0
-   ==== ======================= ===================== ===============================
+   9    135 = 15S               99                     13
+   8    120                     88                     0
+   7    105 = 15S               77                     0
+   ==== ======================= ====================== ===============================
 
 The simplest failing case is table 7 1 7 with every LLR at +14, which gives 182 at the forward
 compare of step 6, state 7. A table with an energy of 1 lets a shift of up to 7 take seven changed
