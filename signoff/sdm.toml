@@ -117,3 +117,12 @@ name = "backward_gate_stuck"
 patch = "tests/faults/backward_gate_stuck.patch"
 command = "make sim-gates THREADS=2"
 says = "backward gate ran at edge"
+
+[[fault]]
+name = "dropped_hold_arc"
+build = "python3 tests/faults/dropped_hold_arc.py build/sdm/handoff/sdm_SS.lib in_valid"
+command = "make handoff-compare AS_BUILT=1 THREADS=2"
+says = "has no timed path on the model side only"
+needs = ["build/sdm/9_final.odb", "build/sdm/handoff/sdm_SS.spef", "build/sdm/handoff/sdm_TT.spef",
+         "build/sdm/handoff/sdm_FF.spef", "build/sdm/handoff/sdm.lef",
+         "build/sdm/handoff/sdm.v"]
