@@ -1,50 +1,7 @@
 #!/usr/bin/env tclsh
 # Equivalence of a netlist against the RTL
 
-proc fail {text} {
-    puts stderr "equiv: $text"
-    puts "EQUIV FAIL"
-    exit 1
-}
-
-proc run {args} {
-    puts "equiv: [lindex $args 0] [lrange $args 1 3] .."
-    if {[catch {exec {*}$args >@stdout 2>@stderr} message options]} {
-        set code [lindex [dict get $options -errorcode] end]
-        return [expr {[string is integer -strict $code] ? $code : 255}]
-    }
-    return 0
-}
-
-# Remove the scan outputs from a netlist, keeping them as inner nets, and drop the cells that
-# have no logic
-proc strip_ports {source target ports} {
-    set channel [open $source r]
-    set text [read $channel]
-    close $channel
-    if {![regexp -indices {module\s+sdm\s*\(([^)]*)\)\s*;} $text whole list]} {
-        fail "no module sdm header in $source"
-    }
-    set names [lmap name [split [string range $text {*}$list] ","] { string trim $name }]
-    set kept [lmap name $names { expr {$name in $ports ? [continue] : $name} }]
-    if {[llength $kept] != [llength $names] - [llength $ports]} {
-        fail "$source lacks some of the ports $ports"
-    }
-    set text [string replace $text {*}$list [join $kept ", "]]
-    set taps [regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;} $text "" text]
-    if {$taps} {
-        puts "equiv: $taps tap, filler and decap cells left out"
-    }
-    foreach port $ports {
-        set count [regsub -line "^(\\s*)output(\\s+(?:\\\[\[^\\\]\]*\\\]\\s*)?)$port\\s*;" $text "\\1wire\\2$port;" text]
-        if {$count != 1} {
-            fail "cannot find the output declaration of $port in $source"
-        }
-    }
-    set channel [open $target w]
-    puts -nonewline $channel $text
-    close $channel
-}
+source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 if {[llength $argv] < 6} {
     puts stderr "usage: tclsh tools/equiv/run.tcl NETLIST STAGES RUN_DIR ENGINES THREADS LIBERTY.. -- RTL.."
@@ -72,11 +29,7 @@ foreach path [list $netlist {*}$libraries {*}$sources $template] {
 }
 
 # Lay out the run folder
-# The checker refuses paths through a link and inputs in its own folder, so the folder is
-# resolved to its real path and the inputs go one folder below it.
-file delete -force $run_dir
-file mkdir $run_dir/in
-set real_dir [file dirname [file normalize $run_dir/in]]
+set real_dir [make_run_dir $run_dir]
 puts "equiv: $netlist against the RTL in $real_dir"
 
 # Take the scan outputs and the physical-only cells off a copy of the netlist
@@ -92,14 +45,12 @@ if {$code != 0} {
 
 # Let an x of the RTL take any value where the RTL leaves it open
 set golden_x free
-set channel [open $real_dir/in/ref.findings r]
-foreach line [split [read $channel] "\n"] {
+foreach line [split [read_text $real_dir/in/ref.findings] "\n"] {
     if {[lindex $line 0] in {x undriven full_case parallel_case}} {
         puts "equiv: finding: $line"
         set golden_x dont_care
     }
 }
-close $channel
 
 # Copy the synthesis stages as hints
 set hints {}
@@ -111,22 +62,10 @@ if {$stages ne "" && [file isdirectory $stages]} {
 }
 
 # Write the job
-set channel [open $template r]
-set job [read $channel]
-close $channel
-set quoted [join [lmap path $libraries { string cat ' $path ' }] ", "]
-set job [string map [list @LIBERTY@ $quoted @GOLDEN_X@ $golden_x @HINTS@ $hints \
-                         @THREADS@ $threads @BUDGET@ $budget] $job]
-set channel [open $real_dir/job.yaml w]
-puts -nonewline $channel $job
-close $channel
+write_job $template $real_dir/job.yaml [list @LIBERTY@ [quoted_list $libraries] @GOLDEN_X@ $golden_x \
+                                            @HINTS@ $hints @THREADS@ $threads @BUDGET@ $budget]
 
 # Run the check
 cd $real_dir
-set code [run eqcheck --config job.yaml]
-if {$code != 0} {
-    set meaning [dict get {1 "not equivalent" 2 "no answer" 3 "netlist refused" 4 "job, library or reference refused" 5 "checker could not run"} \
-                     [expr {$code in {1 2 3 4 5} ? $code : 5}]]
-    fail "exit $code ($meaning), see $real_dir/eqcheck.log"
-}
+check_exit [run_checker $threads eqcheck --config job.yaml] $real_dir
 puts "EQUIV PASS: $netlist equals the RTL with scan_en held at 0"
