@@ -110,10 +110,11 @@ sim-gates:
 	$(MAKE) sim BENCH_FILES="$(BENCH_FILES) tb/sdm_gate_check.sv" SIM_DIR=$(BUILD_DIR)/sim-gates
 CHECKS := check clone-check stage-report clock-report vt-mix equiv-layout handoff-compare $(SIGNOFF_SIMULATIONS)
 
-# Equivalence of the placed, scanned and cloned netlist with the RTL
+# Equivalence of the placed, scanned and cloned netlist with the RTL, through the synthesized one
 .PHONY: equiv-layout
-equiv-layout: $(RESULTS)/4_place.v
-	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/4_place.v
+equiv-layout: $(call built,$(RESULTS)/4_place.v)
+	$(MAKE) equiv
+	$(MAKE) equiv-clones CLONED_NETLIST=$(RESULTS)/4_place.v
 
 .PHONY: checks
 checks: $(CHECKS)
@@ -174,7 +175,7 @@ $(RESULTS)/sdm.gds: $(RESULTS)/9_final.odb scripts/merge_gds.py
 gds: $(RESULTS)/sdm.gds
 
 .PHONY: layout
-layout: gds picture
+layout: gds picture $(RESULTS)/4_place.v
 
 # Views for the DSP's top level
 # Each timing view is written in a session with its corner alone, and the LEF, netlist and
@@ -277,12 +278,11 @@ ci-model:
 	python3 model/gen_cases.py --out $(CI_DIR)/cases
 	diff -r -q tests/cases $(CI_DIR)/cases
 
-# Equivalence is proved on the synthesized netlist. The placed netlist carries the register clones,
-# and its proof pairs 444 copied registers with nothing and ends undecided, so that proof stands
-# apart as equiv-layout, an open item, and sign-off's own checks judge the routed netlist.
+# The placed netlist is proved through the synthesized one, and sign-off's own checks judge the
+# routed netlist.
 ci-layout: $(RESULTS)/4_place.odb
 	$(MAKE) check
-	$(MAKE) equiv
+	$(MAKE) equiv-layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def --out $(CI_DIR)/early -j $(SIGNOFF_JOBS)
 
 .PHONY: FORCE

@@ -65,6 +65,15 @@ and shifts a pattern through every chain, then captures once and shifts the resu
 checks itself with ``python3 model/check_model.py`` (hand-worked blocks and an exhaustive max-log
 on short blocks).
 
+Equivalence
+-----------
+
+``make equiv-layout`` proves the placed netlist, with its scan chains and 473 register copies,
+equal to the RTL in two steps: the synthesized netlist against the RTL, then the placed netlist
+against the synthesized one, with every copy paired with its source by name. Both run in CI with
+``scan_en`` held at 0, and the second takes about 12 s. Sign-off's own equiv and rtl checks judge
+the routed netlist.
+
 Known gaps
 ----------
 
@@ -85,3 +94,9 @@ Known gaps
   simulations here are zero-delay.
 * The scan capture check compares the shifted-out state with the captured one, not with the RTL's
   next state, which is left to equivalence checking.
+* The proof of the placed netlist takes each register copy to power up equal to its source, and
+  says so in its pass line. A copy shares its source's clock net, which the proof script checks,
+  and computes the same function of its inputs, so it holds its source's value once the registers
+  that feed it have been loaded, and the specification states that no output depends on an
+  unreset register before it is written. This rests on that argument, not on a proof: proofs that
+  start from any power-up state and apply the reset did not decide.

@@ -126,3 +126,10 @@ says = "has no timed path on the model side only"
 needs = ["build/sdm/9_final.odb", "build/sdm/handoff/sdm_SS.spef", "build/sdm/handoff/sdm_TT.spef",
          "build/sdm/handoff/sdm_FF.spef", "build/sdm/handoff/sdm.lef",
          "build/sdm/handoff/sdm.v"]
+
+[[fault]]
+name = "clone_input_moved"
+build = "python3 tests/faults/clone_input_moved.py build/sdm/4_place.v 'u_engine_0.u_forward.energy[100]$_DFF_P__clone_1' 'u_engine_0.u_forward.energy[12]$_DFF_P_'"
+command = "make equiv-clones THREADS=2"
+says = "exit 1 (not equivalent)"
+needs = ["build/sdm/4_place.v", "build/sdm/synth/sdm.v"]
