@@ -5,7 +5,8 @@ The DSP takes Childers-SDM as one flat hard macro, ``sdm``, placed 128 times. Ea
 rectangle of standard cells and ten register-file SRAMs with signal pins on its west and east
 edges and its supply on M9 straps, where the DSP's bumps land. What the macro does is given in
 :doc:`specification`, its ports and their timing in :doc:`interface`, and its floorplan, clock
-tree and power grid in :doc:`floorplan`.
+tree and power grid in :doc:`floorplan`. Figures below come from the release build of
+``runs/10-release.rst`` unless another run is named.
 
 Views
 -----
@@ -37,69 +38,220 @@ Each timing model is written in a session that loads its corner alone. With seve
 loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at the
 top. The models are written from the functional constraints without the port driving cell, so that
 your own drivers are not counted twice. They hold the macro's clock tree delay, and ``scan_en`` is
-left free, so each model covers the functional and the shift paths. The SRAM has only a typical
-view, which every corner uses with a 10% derate, so its paths in the SS and FF models are
-estimates.
-
-The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. They
-are written per corner so that your flow can read them by corner name.
+left free, so each model covers the functional and the shift paths. The kit has one set of
+extraction rules, so the three SPEF files carry the same parasitics. They are written per corner so
+that your flow can read them by corner name.
 
 The constraints are self-contained. The project's own files compute the port delays against the
 mean clock arrival with a helper that you do not have. In ``sdm.sdc`` and ``sdm_shift.sdc`` each
 port delay is given against the clock pin of the register nearest that mean
 (``-reference_pin``), and a comment gives the mean arrival at each corner.
 
-The check compares the views with ``rtl/sdm.sv`` and ``build/sdm/9_final.def``. It fails on
-a missing or empty view, or when any of the following does not hold:
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+The hand-off check compares the views with ``rtl/sdm.sv`` and ``build/sdm/9_final.def``. It fails
+on a missing or empty view, or when any of the following does not hold:
 
 * The LEF's size equals the DEF's die, and every RTL port has a pin with its direction, on the
   layer and at the place that the DEF gives. ``VDD`` and ``VSS`` are present with their use.
-* Each Liberty model has the cell ``sdm``, every RTL port with its direction, a ``clk`` pin that is
-  a clock with its tree delay, and an arc to ``clk`` on every other port. The latest
-  clock-to-output falls from SS to TT to FF.
-* The netlist has the RTL's ports and no fill, tap or decap cells, and each SPEF lists every port.
+* Each timing model has the cell ``sdm``, every RTL port with its direction and a ``clk`` pin that
+  is a clock with its tree delay. Every output has a clock-to-output arc from ``clk``, and every
+  input has a setup arc to ``clk`` and a hold arc, except ``rst_n``, whose hold the constraints
+  declare false. The latest clock-to-output falls from SS to TT to FF.
+* The netlist has the RTL's ports, exactly ten ``fakeregfile_128x64`` instances and no fill, tap
+  or decap cells.
+* Each SPEF lists every port and has a net entry for every net of the netlist with two or more
+  pins. The 1,254 nets with one pin (unused adder carry outputs and the 32 SRAM read bits that
+  nothing reads) have no wire and no entry.
 * The constraints source no file and use no variable, define ``clk``, and hold ``scan_en`` at 0
   in functional mode.
 * The GDS has the single top cell ``sdm`` within the die.
 
-Clock and reset
----------------
+``make handoff-compare`` times every port of the flat routed layout and of each timing model in
+the same way, one corner a session, from the functional constraints with the clock uncertainty
+set to zero (the models leave it out), once with ideal ports and once with a BUFx2 driving every
+input. The models match the layout to within 0.2 ps on input setup and hold and within 0.8 ps on
+clock-to-output at every corner. No port path starts or ends at an SRAM, so the SRAM's
+typical-only view does not enter the port timing.
+
+.. table:: Largest difference of each timing model from the flat layout, model minus layout (ps)
+
+   ====== ====== ============== ============== ============== ==============
+   corner ports  input setup    input hold     output, late   output, early
+   ====== ====== ============== ============== ============== ==============
+   SS     ideal  −0.01          0.00           +0.80          −0.30
+   TT     ideal  −0.01          −0.01          +0.35          −0.27
+   FF     ideal  −0.01          0.00           +0.44          −0.21
+   SS     driven −0.06          +0.10          +0.61          −0.54
+   TT     driven −0.06          +0.13          +0.46          −0.21
+   FF     driven −0.09          +0.15          +0.41          −0.29
+   ====== ====== ============== ============== ============== ==============
+
+Two points need care when you time the top with the models:
+
+* ``rst_n`` is bounded in the macro by a maximum delay of 888 ps that ignores clock latency. The
+  models turn it into a setup arc against ``clk`` with the tree delay subtracted (−260.9 ps at SS
+  against 24.3 ps of wire in the layout), which allows about 285 ps more at SS, 213 ps at TT and
+  171 ps at FF than the macro needs. Constrain ``rst_n`` at the top by its own maximum delay and
+  do not rely on its arc.
+* The models' setup and hold values include the 5% cell derate of ``sdm.sdc``, and their
+  clock-to-output values do not. If you derate differently at the top, the outputs follow your
+  derate and the input checks keep the macro's.
+
+The comparison times the models against the timing that they were made from, with the same timing
+engine. It covers functional mode only and sets no limit on the differences. It fails only when a
+table is missing or unreadable, or when a port is timed on one side only.
+
+Outline and placement
+---------------------
+
+The die measures 205.956 µm by 139.320 µm (the LEF's size, 28,694 µm²). The outline was frozen at
+the RTL freeze and is a locked goal of sign-off. Place every copy in R0. The bump rows, the pin
+sides and the IR analysis assume it, and no other orientation has been checked.
+
+The macro needs no halo, because its rows stop 1.08 µm inside its west and east edges and 1.35 µm
+inside its north and south edges. Copies can abut north and south. Abutment has not been checked
+by DRC at the top, and the LEF's pins carry no antenna data, so run both checks on the DSP's
+layout.
+
+Put the macro's origin on a multiple of 0.048 µm, so that the M4 pins stay on your tracks, and
+leave routing room in front of both edges.
+
+Pin map
+~~~~~~~
+
+Every signal pin is on M4, on the track grid 0.012 + 0.048k µm. Lane 0 uses bits 20 to 0 of
+``in_llr`` and ``out_llr`` and lies in the northern half, lane 1 uses bits 41 to 21 and lies in
+the southern half. The north and south edges have no pins.
+
+.. table:: Signal pins, y from the macro's south edge
+
+   ========== ================================== ======= ====================
+   edge       pins                               count   y (µm)
+   ========== ================================== ======= ====================
+   west       ``in_llr[20:0]``, lane 0           21      77.196 to 79.116
+   west       ``in_valid``, ``in_first``,        3       72.396 to 72.588
+              ``in_cfg``
+   west       ``clk``, ``rst_n``, ``scan_en``    3       68.556 to 68.748
+   west       ``in_llr[41:21]``, lane 1          21      59.724 to 61.644
+   west       ``scan_in[7:0]``                   8       1.356 to 120.972
+   east       ``out_llr[20:0]``, lane 0          21      119.916 to 121.836
+   east       ``out_valid``, ``out_first``,      5       72.204 to 72.588
+              ``out_err``, ``out_cfg_err``,
+              ``dec_frame_start``
+   east       ``out_llr[41:21]``, lane 1         21      19.788 to 21.708
+   east       ``scan_out[7:0]``                  8       16.812 to 121.932
+   ========== ================================== ======= ====================
+
+The exact place of each pin is in ``sdm.lef``.
+
+Supply layers over the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro uses M1 to M7 for its signals and its grid, and M8 and M9 for its grid alone. The LEF's
+obstructions cover nearly all of M1 to M6, but only the macro's own shapes on M7 to M9, which
+leaves gaps that a router would use.
+
+.. table:: Layers over the macro
+
+   ======== ===========================================================================
+   layer    use by the top
+   ======== ===========================================================================
+   M1 to M7 none: put a routing blockage over the macro on M7
+   M8       none: the macro's horizontal straps, 2 µm wide, alternating ``VDD`` and
+            ``VSS`` with centres 3.2 µm apart
+   M9       bumps only: the macro's vertical supply pins, 2 µm wide, alternating ``VDD``
+            and ``VSS`` with centres 3.2 µm apart, so each rail has a strap every 6.4 µm
+   above M9 the bump pads
+   ======== ===========================================================================
+
+Clock
+-----
 
 ``clk`` is the only clock. It runs at 888 ps in functional mode and at 5 ns in scan shift and
 capture, and it is constrained with a 50% duty cycle. The timing models give the macro's insertion
-delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``). Balance your tree so that
-your registers that exchange data with the macro are clocked close to its mean register arrival,
-which is the arrival at the ``clk`` pin plus that delay. In the layout that the current views come
-from, the mean arrival is 304.1 ps at SS and 179.7 ps at FF after the ``clk`` pin (printed by
-``make handoff`` and noted in ``sdm.sdc``).
+delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
 
-``rst_n`` is asserted asynchronously and released through the macro's own two-flop synchronizer,
-so it can come from any clock domain. Hold it low for at least three rising edges of ``clk``, and
-keep it high through scan shift and capture. Its wire to the synchronizer is bounded to 888 ps,
-and it has no hold requirement. The reset timing is in :doc:`specification` (Reset).
+.. table:: Insertion delay from the ``clk`` pin, 20 ps clock slew, rising edge
+
+   ======== ================ ================ ==========================
+   corner   earliest (ps)    latest (ps)      mean register arrival (ps)
+   ======== ================ ================ ==========================
+   SS       231.9            326.3            308.3
+   TT       175.6            240.2            not written
+   FF       143.0            193.6            182.2
+   ======== ================ ================ ==========================
+
+Balance your tree so that your registers that exchange data with the macro are clocked close to
+the mean register arrival, which the flow prints during ``make handoff`` and notes in ``sdm.sdc``.
 
 Port timing
 -----------
 
-The outside delay of each port, given in :doc:`interface` (Timing budgets), is measured from the
-clock edge at the macro's mean register clock arrival, not from the edge at the ``clk`` pin. The
-registers on port paths inside the macro are held to within 30 ps of that mean. If one of your
-registers is clocked d later than the macro's mean arrival, a path from it into the macro has d
-less of its budget, and a path from the macro to it has d more. When you time the top with the
-Liberty models this is already accounted for, because their arcs hold the macro's tree.
+The outside delay of each port is measured from the clock edge at the macro's mean register
+clock arrival, not from the edge at the ``clk`` pin. The registers on port paths inside the macro
+are held to within 30 ps of that mean. If one of your registers is clocked d later than the
+macro's mean arrival, a path from it into the macro has d less of its budget, and a path from the
+macro to it has d more. When you time the top with the timing models this is already accounted
+for, because their arcs hold the macro's tree.
 
-The frame strobe has a cycle rule as well. Assert ``dec_frame_start`` against the macro's input
-stream, at least four cycles before the first word of the new frame at ``in_*`` and after the
-last first word of the old frame. A strobe timed to the decoder's own frame start arrives 88
-cycles too late, and the first pairs of the new frame are then processed with the old
-configuration (see :doc:`specification`, Configuration).
+.. table:: Port budgets in functional mode, 888 ps, at SS
+
+   ============================= ============== ===========================================
+   ports                         outside delay  inside the macro
+   ============================= ============== ===========================================
+   ``in_*``                      400 ps         461 ps to the first register
+   ``dec_frame_start``           578 ps         283 ps to the first register
+   ``out_*``                     578 ps         283 ps from the clock to the pin
+   ``rst_n``                     400 ps         bounded to 888 ps, no hold requirement
+   ``scan_en``, ``scan_in``      400 ps         static in functional mode
+   ============================= ============== ===========================================
+
+The budgets include 27 ps of setup uncertainty. Every port is driven by a BUFx2_ASAP7_75t_R and
+loaded with 10 fF. In scan shift and capture, at 5 ns, every port has 2.0 ns outside.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through the macro's own two-flop synchronizer,
+so it can come from any clock domain. Hold it low for at least three rising edges of ``clk``. If
+``rst_n`` falls between edges a − 1 and a, the outputs are low from cycle a + 3. If it is first
+sampled high at edge r, the first word is accepted in cycle r + 4. A reset discards every pair in
+flight, and the decoder sees a truncated pair, which it must drop. A reset with the clock stopped
+takes effect at the third edge after the clock restarts. Keep ``rst_n`` high through scan shift
+and capture.
+
+Stream timing
+-------------
+
+A pair is 64 consecutive words with ``in_valid`` high and ``in_first`` on the first. Pairs may
+follow each other with no gap. The macro returns each pair as 64 consecutive words beginning
+exactly 88 cycles after the pair's first word, with ``out_first`` on the first. The latency is the
+same for every pair, whatever the gaps between pairs.
+
+Within each block the amplitudes leave in reverse step order (A31 B31 A30 B30 … A0 B0). Your
+decoder input must write each pair into its interleaver from the last step down, or the LLRs are
+applied to the wrong amplitudes. The sign LLRs travel with their amplitudes, so they are reversed
+too.
+
+Frame strobe
+~~~~~~~~~~~~
+
+A configuration packet is loaded into a shadow set, and ``dec_frame_start`` commits it. Assert
+the strobe against the macro's input stream, at least four cycles before the first word of the
+new frame at ``in_*`` and after the last first word of the old frame. A strobe three cycles before
+a first word, or in the same cycle, leaves that pair on the old configuration. A strobe timed to
+the decoder's own frame start arrives 88 cycles too late, and the first pairs of the new frame are
+then processed with the old configuration (:doc:`specification`, Configuration).
 
 Scan
 ----
 
-The macro has eight scan chains, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
-east edge. Every flop except the two reset synchronizer flops is on a chain, and the chains are
-balanced to within one flop. The netlist gives the order of each chain.
+The macro has eight scan chains of 1,903 flops each, from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge. Every flop except the two reset synchronizer flops is on a chain.
+The scan flop has an inverted output, so a chain may invert. The netlist gives the order of each
+chain.
 
 .. table:: Modes
 
@@ -117,37 +269,38 @@ test enable, so a high ``scan_en`` opens every gate.
 Power and bumps
 ---------------
 
-``VDD`` (0.7 V nominal) and ``VSS`` are the macro's M9 straps, 1.6 µm wide. The two rails
-alternate, 4 µm apart, so that each rail has a strap every 8 µm across the whole width. The macro
-has no other supply pins, and you connect it from the DSP's bumps alone.
+``VDD`` (0.7 V nominal) and ``VSS`` are the macro's M9 straps. The macro has no other supply pins,
+and you connect it from the DSP's bumps alone. On the workload the macro draws 150.7 mW, of which
+92.1 mW are in the SRAMs (each SRAM's Liberty power plus the specification's 3 mW). The power
+rests on the SRAM's typical-only Liberty, so it is an estimate.
 
-The DSP's bumps for each rail are on a 50 µm pitch, with pads 16 µm square. In the alignment
-that the macro was signed off at (offset (0, 0)), the ``VDD`` bumps are centred at x = 50i µm and
-the ``VSS`` bumps at x = 25 + 50i µm from the macro's west edge, on rows at y = 19.66 + 50j µm from
-its south edge. A row then lies over each of the two α SRAM rows. ``scripts/bump_sources.py``
-derives the rows from the SRAM placement, and ``make bumps`` writes the sources for offsets of 0,
-12.5, 25 and 37.5 µm in x and y (``signoff/bumps/``), a full pitch in each direction. The IR check
-at those offsets is what allows you to place the copies without aligning each one to the bumps.
+The DSP's bumps for each rail are on a 50 µm pitch, with pads 16 µm square. In the alignment that
+the macro was signed off at (offset (0, 0)), the ``VDD`` bumps are centred at x = 50i µm and the
+``VSS`` bumps at x = 25 + 50i µm from the macro's west edge, on rows at y = 19.66 + 50j µm from its
+south edge. A row then lies over each of the two α SRAM rows. The die is not a multiple of the
+pitch, so most copies see the pattern shifted. ``make bumps`` writes the bump sources for shifts
+of 0, 12.5, 25 and 37.5 µm in x and y, a full pitch in each direction (``signoff/bumps/``), and
+sign-off's IR check was run at each.
 
-The macro's own static drop is limited to 3% of the supply on each rail, with the bump pads as
-sources. The drop in your bumps, package and top-level grid comes on top of it.
+.. table:: Worst static drop of either rail at each bump offset, % of 0.7 V (limit 3%)
 
-Placement
----------
+   ========= ======= ======= ======= =======
+   dy \\ dx   0       12.5    25      37.5
+   ========= ======= ======= ======= =======
+   0         1.29    1.24    1.24    1.29
+   12.5      1.53    1.50    1.51    1.53
+   25        1.65    1.63    1.64    1.65
+   37.5      1.38    1.35    1.35    1.39
+   ========= ======= ======= ======= =======
 
-The current layout measures 205.956 µm by 139.320 µm (the LEF's size). Place every copy in R0.
-The bump rows, the pin sides and the IR check assume it, and no other orientation has been
-checked.
+The drop in your bumps, package and top-level grid comes on top of these figures. The current in
+each via and strap was written by the IR check but not judged, because the kit gives no current
+limits.
 
-Keep top-level wires off the macro. The LEF's obstructions cover nearly all of M1 to M6, but only
-the macro's own shapes on M7 to M9, which leaves gaps that a router would use. Put a routing
-blockage over the macro on M7, and treat M8 and M9 over it as the macro's grid.
+What was checked
+----------------
 
-The signal pins lie on M4 at the west and east edges, on the M4 track grid (0.012 + 0.048k µm).
-Put the macro's origin on a multiple of 0.048 µm so that they stay on your tracks, and leave
-routing room in front of both edges. The north and south edges have no pins.
-
-The macro needs no halo, because its rows stop 1.08 µm inside its west and east edges and 1.35 µm
-inside its north and south edges. Copies can abut north and south. Abutment has not been checked
-by DRC at the top, and the LEF's pins carry no antenna data, so run both checks on the DSP's
-layout.
+The views passed the hand-off check and the comparison above, and the layout that they come from
+passed sign-off (``runs/10-release.rst``). The macro has not been placed in a DSP top here, so the
+abutment of copies, the top's DRC and antenna checks, flat timing across copies and the drop in
+the top's own grid were not checked.
