@@ -112,11 +112,16 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9 mesh. M5 straps cross
-the SRAMs to reach their M4 supply pins. The DSP feeds the macro from bumps above M9 on a 50 µm
-pitch for each rail. The IR analysis takes each bump pad's footprint on the M9 straps as its
-sources, and a bump row of each rail lies over each α row. Each SRAM counts 3 mW. The static drop
-must stay within 3% of the supply (21 mV at 0.7 V) on each rail.
+the SRAMs to reach their M4 supply pins. The M7 straps have a 5.4 µm pitch for each rail, below the
+SRAM width of 8.36 µm, so that every SRAM has a strap of each rail above it. M8 and M9 carry only
+power, with 2 µm straps (the kit's largest width) at a 6.4 µm pitch for each rail. The DSP feeds
+the macro from bumps above M9 on a 50 µm pitch for each rail. The IR analysis takes each bump
+pad's footprint on the M9 straps as its sources, and a bump row of each rail lies over each α
+row. Each SRAM draws its Liberty power plus 3 mW. The static drop must stay within 3% of the
+supply (21 mV at 0.7 V) on each rail.
 
 Copies of the macro abut on the DSP at 205.956 µm by 139.320 µm, which is not a multiple of the
-bump pitch, so most copies see the bump pattern shifted. The IR analysis is therefore repeated with the
-pattern shifted across a full pitch in x and y, and the mesh is sized for the worst offset.
+bump pitch, so most copies see the bump pattern shifted. The IR analysis is therefore repeated with
+the pattern shifted across a full pitch in x and y, and the mesh is sized for the worst offset. The
+worst drop over the sixteen offsets is 1.65%, at 25 µm of vertical shift, and 1.29% at the
+block's own alignment (runs 8 and 10).

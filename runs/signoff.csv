@@ -5,17 +5,17 @@ sdm,bench_latency_max_cycles,88
 sdm,bench_latency_min_cycles,88
 sdm,bench_steady_end_ns,2362.08
 sdm,bench_steady_start_ns,89.688
-sdm,cell_area_um2,12906.5
+sdm,cell_area_um2,12935.2
 sdm,core_area_um2,27842.6
 sdm,die_area_um2,28693.8
 sdm,excepted_endpoints,4
 sdm,exceptions,4
-sdm,hold_slack_ns,0.007009
+sdm,hold_slack_ns,0.006897
 sdm,latency_spread_cycles,0
 sdm,max_delays_ns,0.888
 sdm,period_ns,0.888
-sdm,power_mw,150.61
-sdm,setup_slack_ns,0.044015
+sdm,power_mw,150.669
+sdm,setup_slack_ns,0.028705
 sdm,synth_cells,79177
 sdm,timed_endpoints,77781
-sdm,wire_length_um,553093
+sdm,wire_length_um,561722
