@@ -293,7 +293,8 @@ sign-off's IR check was run at each.
    37.5      1.38    1.35    1.35    1.39
    ========= ======= ======= ======= =======
 
-The drop in your bumps, package and top-level grid comes on top of these figures. The current in
+The drops rest on the same SRAM power, so they are estimates too. The drop in your bumps, package
+and top-level grid comes on top of these figures. The current in
 each via and strap was written by the IR check but not judged, because the kit gives no current
 limits.
 
