@@ -1,23 +1,11 @@
 # Falling-edge flop in a scan chain
 
-set database $::env(SDM_RESULTS)/9_final.odb
+source [file join [file dirname [file normalize [info script]]] scan_flop.tcl]
 set def $::env(SDM_RESULTS)/9_final.def
-puts "falling_edge_flop: reading $database"
-read_db $database
-set block [ord::get_db_block]
 
 # Pick the scan flop of the first name
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list [$inst getName] $inst]
-  }
-}
-if {![llength $flops]} {
-  puts "falling_edge_flop: no scan flop in $database"
-  exit 1
-}
-set flop [lindex [lsort -index 0 $flops] 0 1]
+set flop [first_scan_flop falling_edge_flop $::env(SDM_RESULTS)/9_final.odb]
+set block [ord::get_db_block]
 
 # Clock it through an inverter
 # A falling-edge flop between rising-edge neighbours with no lockup latch passes a value on
@@ -35,8 +23,4 @@ $clock_pin disconnect
 $clock_pin connect $inverted
 puts "falling_edge_flop: [$flop getName] clocked from [$clock_net getName] through [$inverter getName]"
 
-# Write beside the DEF, then replace it
-# A rename leaves the file that a linked copy shares untouched.
-write_def $def.fault
-file rename -force $def.fault $def
-puts "falling_edge_flop: wrote $def"
+replace_def falling_edge_flop $def
