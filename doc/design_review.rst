@@ -105,10 +105,11 @@ pins per edge, region density, drop at the higher power density and the east bud
    D7   medium   the east budget leaves out insertion delay, the  the budget is stated from the mean clock         run 13: sign-off slack on ``out_*`` and
                  QN inverter, derate and port load                arrival, with the port register's offset, the    port skew of the port registers
                                                                   inverter, wire, load and derate
-   D8   high     the requirements set 54% utilization and an      the derivative is a sign-off level of its own    run 13: sign-off's lock and goals checks
-                 outline frozen at RTL freeze; the plan's 64%     with a die goal of 24,400 µm² added to the       on ``signoff/sdm_compact.toml``
-                 and new outline follow neither                   locked limits; release 1.0 keeps the frozen
-                                                                  outline
+   D8   high     the requirements set 54% utilization and an      the derivative is a sign-off level of its own;   run 13: sign-off's lock and goals checks
+                 outline frozen at RTL freeze; the plan's 64%     ``signoff/sdm_compact.toml`` includes the        on ``signoff/sdm_compact.toml``
+                 and new outline follow neither                   locked limits unchanged and adds a die goal of
+                                                                  24,400 µm² of its own beside them; release 1.0
+                                                                  keeps the frozen outline and the locked goal
    D9   low      the die is 1.476:1, not 1.5:1                    the ratio is stated for the core (1.497), as in  floorplan check (aspect of the core)
                                                                   release 1.0
    D10  low      the plan gives no width of ``out_llr``, no scan  a pin table by edge and the 1.08 µm macro halo   floorplan check (pin edges, halos)
