@@ -290,17 +290,27 @@ $(RESULTS)/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
 CI_DIR := $(RESULTS)/ci
 CI_DESIGNS := sdm sdm_compact
 
-# The function checks and the two layout flows run side by side, each part's output printed whole
-# when it ends.
-.PHONY: ci ci-parts ci-function ci-model ci-layout $(CI_DESIGNS:%=ci-layout-%)
+# The function checks and the two layout flows run side by side. Each part writes a log of its own
+# and has a time limit, so a part that hangs ends with the tail of its log long before CI's own
+# time-out.
+CI_LIMIT_function := 45
+CI_LIMIT_model := 15
+CI_LIMIT_layout := 60
+CI_PARTS := function model $(CI_DESIGNS:%=layout-%)
+
+.PHONY: ci ci-parts ci-function ci-model ci-layout $(CI_PARTS:%=ci-part-%)
 ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-parts
 	@echo "ci: every check passed"
 
-ci-parts: ci-function ci-model $(CI_DESIGNS:%=ci-layout-%)
+ci-parts: $(CI_PARTS:%=ci-part-%)
 
-$(CI_DESIGNS:%=ci-layout-%): ci-layout-%:
-	$(MAKE) ci-layout DESIGN=$*
+ci-part-function ci-part-model: ci-part-%:
+	@scripts/run_part.sh ci-$* $(CI_LIMIT_$*) $(CI_DIR)/logs/$*.log $(MAKE) --no-print-directory ci-$*
+
+$(CI_DESIGNS:%=ci-part-layout-%): ci-part-layout-%:
+	@scripts/run_part.sh ci-layout-$* $(CI_LIMIT_layout) $(CI_DIR)/logs/layout-$*.log \
+	    $(MAKE) --no-print-directory ci-layout DESIGN=$*
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(SIGNOFF_JOBS)
