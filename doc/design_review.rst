@@ -115,3 +115,37 @@ pins per edge, region density, drop at the higher power density and the east bud
    D10  low      the plan gives no width of ``out_llr``, no scan  a pin table by edge and the 1.08 µm macro halo   floorplan check (pin edges, halos)
                  port edges and no halo                           are added
    ==== ======== ================================================ ================================================ ===========================================
+
+Review of the power changes
+---------------------------
+
+The changes for release 1.2 (``doc/specification.rst``, section "Change gates", and
+``doc/floorplan.rst``, sections "Clocking" and "Logic power") were worked through by a reader who
+had only the requirements and the changed plan, on the cases of reset while idle and in traffic,
+power-up, scan followed by operation, set changes between pairs, gaps, the gate enables' timing and
+the power figures.
+
+.. table:: Review of the power changes
+
+   ==== ======== ================================================ ================================================ ===========================================
+   id   severity failing case                                     fix                                              covered by
+   ==== ======== ================================================ ================================================ ===========================================
+   P1   serious  a set gate compares one copy only; if the reset  the enable is written out, load = bank enable ∧  bench runs ``reset`` and ``errors``; the
+                 passed no edge, or after scan with no reset, a   (reset ∨ changed), and the bank enable holds the RTL assertion that every copy equals the
+                 copy that differs from the compared one would    reset, so the reset always loads every copy;     unit's set at every bank edge, seen to fail
+                 never load again (state 12 shifting by 5 in      the reset is required after scan as after        with one copy left unloaded; four-state
+                 every pair)                                      power-up                                         reset simulation from a random start
+   P2   serious  four-state netlist simulation: a group loaded    the reset clears the read's validity vectors and four-state reset simulation of the RTL; no
+                 with X during the reset compares X against a     the schedule's backward and posterior sets, so   four-state simulation of the netlist with
+                 known next value, the gated clock goes to X and  every compare has known operands from the reset  traffic is run (listed as open)
+                 the kit's flop model keeps X for good            on
+   P3   minor    "the same value as with a free-running clock"    stated against the bank gates alone              specification, section "Change gates"
+                 is false in a gap, where the bank gate holds
+   P4   minor    the plan put the change gate both below and      the gate takes the free-running clock beside its ``scripts/clock_report.tcl`` lists each
+                 beside its bank's gate; a cascaded gate adds 26  bank's gate; the clock report lists each gated   gated group's mean arrival beside its
+                 to 50 ps on single-cycle loop paths              group's arrival, and sign-off's slack judges the bank's; sign-off's slack at every corner
+                                                                  loop paths
+   P5   minor    the ACS budget of 700 ps holds only up to 94 ps  restated as 672 ps from the slowest loop flop    stage report (compare and select at most
+                 of clock-to-Q, below the 124 ps of the slowest   with its inverter                                613 ps in run 14)
+                 loop flop with its inverter
+   ==== ======== ================================================ ================================================ ===========================================

@@ -87,7 +87,13 @@ Clocking
 
 There is one clock, ``clk``. Clock gates (ICG cells, test enable on ``scan_en``) stop each engine's
 forward, backward and posterior banks between pairs, and a fourth gate clocks the configuration
-registers. The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
+registers. Beside these, eight change gates an engine clock the register groups that hold the
+same value in most cycles (the sets' copies and the validity vectors). A change gate takes the
+free-running clock beside its bank's gate, not below it, and is enabled by its bank's enable and by
+a compare of the group's next value with its current one. Its group therefore sits one gate deep in
+the tree like the rest of the bank, though its subtree is smaller. The clock report lists the mean
+arrival of every gated group beside its bank's, and sign-off's slack judges the loop paths between
+them. The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
 are taken off the tree builder's macro tree. Each SRAM then gets a BUFx12 beside its clock pins,
 fed from a point on the free-running register tree that is chosen so that the SRAM clock arrives
 about 20 ps ahead of its earliest launching register. The SRAM inputs have 50 ps of hold, and a
@@ -100,8 +106,8 @@ within 30 ps of the mean arrival, and ``scripts/clock_report.tcl`` checks it.
    budget                        value     derivation
    ============================= ========= ==========================================================
    period                        888 ps    1/1.125 GHz, rounded down
-   ACS stage, logic and wire     700 ps    888 − 27 uncertainty − 77 to 124 clock-to-Q − 30 setup −
-                                           5% derate
+   ACS stage, logic and wire     672 ps    (888 − 27 uncertainty − 124 clock-to-Q of the slowest
+                                           loop flop with its inverter − 30 setup) × 0.95 derate
    west input to first register  461 ps    888 − 400 − 27
    east register to pin          283 ps    888 − 578 − 27, clock-to-Q included
    SRAM read to register         560 ps    888 − 27 − 240 (218 ps clock-to-data with 10% derate)
@@ -125,6 +131,34 @@ bump pitch, so most copies see the bump pattern shifted. The IR analysis is ther
 the pattern shifted across a full pitch in x and y, and the mesh is sized for the worst offset. The
 worst drop over the sixteen offsets is 1.65%, at 25 µm of vertical shift, and 1.29% at the
 block's own alignment (runs 8 and 10).
+
+Logic power
+-----------
+
+Release 1.1 drew 58.6 mW of logic power on the workload (sign-off's power less the SRAMs), of which
+30.7 mW in registers, 18.5 mW in combinational cells and 9.4 mW in the clock tree. A register that
+loads the same value costs about 1.4 µW at its clock pin and about 0.6 µW of clock tree, and one
+that toggles about 2.2 µW. Release 1.2 lowers the logic power in three ways.
+
+.. table:: Power measures of release 1.2
+
+   =================================== ========= ====================================================
+   measure                             registers reason
+   =================================== ========= ====================================================
+   one copy of each register           −1,086    the forward's memory copy of the metrics equals the
+                                                 candidate's first operand, the backward's posterior
+                                                 copy equals its metric, and the forward's validity
+                                                 copy equals its reachability
+   change gates                        about     the sets' copies (with their clones about 1,950
+                                       2,700     registers) and the validity vectors (about 760)
+                                       gated     hold their value in most cycles of a pair
+   power recovery after routing                  cells on paths with slack are downsized, with the
+                                                 slack held at zero or above at every corner
+   =================================== ========= ====================================================
+
+The removed copies change no stage and no path in the loops. The memory write now loads the
+candidate register, and the posterior's turn logic loads the backward metric register, each one
+more load on a register that drives fewer than ten.
 
 Compact derivative
 ------------------

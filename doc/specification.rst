@@ -340,6 +340,52 @@ open, because the synchronous resets and the default sets must reach the gated r
 reset ends the windows of the pairs, packets and strobes in flight, and after it the gates stay
 closed until new work arrives. A high ``scan_en`` opens all gates.
 
+Change gates
+~~~~~~~~~~~~
+
+Some register groups take the same value in most cycles of a pair: each unit's copies of the
+pair's set, and the validity vectors of the recursions and of the read. Such a group is clocked
+through a gate of its own, a change gate, which takes the free-running clock beside its bank's
+gate. Its enable is
+
+   load = bank enable ∧ (internal reset ∨ next value ≠ held value),
+
+and the bank enable already holds the internal reset, so every change gate is open while the reset
+acts. Within the bank's window a change gate passes only the edges at which the group takes a new
+value, so every register holds the same value at every edge as with the bank gates alone. The gates
+save the clock power of the edges that would load the same value again.
+
+.. table:: Change gates of each engine
+
+   ============== ================================================ ==================================
+   gate           registers                                        compared
+   ============== ================================================ ==================================
+   forward set    the forward unit's set and its per-state copies  the set against the input's set
+                  of the energies and of the bound
+   forward valid  the forward candidate validity and reachability  both vectors against their next
+                                                                   values
+   backward set   the backward unit's set and its per-state        the set against the schedule's
+                  copies of the energies and target validity       backward set
+   backward valid the backward candidate validity                  the vector against its next value
+   read valid     the validity vector of the read word             the vector against the memory's
+                                                                   read data
+   operand valid  the posterior's operand copy of that vector      the copy against the read word's
+                                                                   vector
+   posterior set  the posterior's copies of the energies and the   the copies of group 0 against the
+                  bound                                            schedule's posterior set
+   posterior      the posterior's registered validity              the vector against the operand's
+   valid                                                           vector
+   ============== ================================================ ==================================
+
+A set gate compares one copy against its source. Every copy of the group loads at the same edges,
+so the copies are equal to each other once the internal reset has loaded them all, and the RTL
+asserts at every edge of the bank that each copy equals the unit's set. The reset clears the
+validity vectors of the read and the schedule's backward and posterior sets, so that every compare
+sees known values from the reset on, also in a four-state simulation of the netlist. The copies
+start from any value at power-up and after scan shift or capture, as the other registers do, and
+the internal reset must act before the first pair in both cases. A high ``scan_en`` opens every
+change gate.
+
 Scan and test
 -------------
 
