@@ -149,3 +149,23 @@ the power figures.
                  of clock-to-Q, below the 124 ps of the slowest   with its inverter                                613 ps in run 14)
                  loop flop with its inverter
    ==== ======== ================================================ ================================================ ===========================================
+
+The delay rings (``doc/specification.rst``, section "Delay rings", and the matching lines of
+``doc/floorplan.rst``) were added after that review and were worked through by a second reader with
+only the requirements and the changed plan, on the cases of the posterior's schedule, gaps,
+back-to-back pairs, reset in traffic and with the clock stopped, scan, the gate enables' timing and
+the power figure.
+
+.. table:: Review of the delay rings
+
+   ==== ======== ================================================ ================================================ ===========================================
+   id   severity failing case                                     fix                                              covered by
+   ==== ======== ================================================ ================================================ ===========================================
+   Q1   minor    the power row left out the pointers (24 an       372 fewer clocked registers stated with the      sign-off's power check on the workload
+                 engine) and the 48 entry gates on the            pointers; the gates' cost and the idle cost of   (run 15)
+                 free-running clock, which cost about 50 to 100   0.1 to 0.2 mW are stated in the floorplan
+                 held registers and are clocked while idle
+   Q2   minor    during a reset the pointer is held at entry 0,   the claim is stated from one ring length after   bench runs ``reset`` and ``errors`` (words
+                 so the output is not a shift register's until    the reset, which covers every word with          after a reset in traffic); four-state reset
+                 one ring length after the reset ends             ``out_valid`` high                               simulation
+   ==== ======== ================================================ ================================================ ===========================================

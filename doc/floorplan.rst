@@ -93,7 +93,9 @@ free-running clock beside its bank's gate, not below it, and is enabled by its b
 a compare of the group's next value with its current one. Its group therefore sits one gate deep in
 the tree like the rest of the bank, though its subtree is smaller. The clock report lists the mean
 arrival of every gated group beside its bank's, and sign-off's slack judges the loop paths between
-them. The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
+them. The output pad and the sign delay of each engine are rings with one gate an entry, 24 an
+engine, also on the free-running clock. These gates are clocked while the macro is idle, which
+costs about 0.1 to 0.2 mW more than release 1.1 when no pair is in flight. The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
 are taken off the tree builder's macro tree. Each SRAM then gets a BUFx12 beside its clock pins,
 fed from a point on the free-running register tree that is chosen so that the SRAM clock arrives
 about 20 ps ahead of its earliest launching register. The SRAM inputs have 50 ps of hold, and a
@@ -138,7 +140,7 @@ Logic power
 Release 1.1 drew 58.6 mW of logic power on the workload (sign-off's power less the SRAMs), of which
 30.7 mW in registers, 18.5 mW in combinational cells and 9.4 mW in the clock tree. A register that
 loads the same value costs about 1.4 µW at its clock pin and about 0.6 µW of clock tree, and one
-that toggles about 2.2 µW. Release 1.2 lowers the logic power in three ways.
+that toggles about 2.2 µW. Release 1.2 lowers the logic power in four ways.
 
 .. table:: Power measures of release 1.2
 
@@ -152,6 +154,12 @@ that toggles about 2.2 µW. Release 1.2 lowers the logic power in three ways.
    change gates                        about     the sets' copies (with their clones about 1,950
                                        2,700     registers) and the validity vectors (about 760)
                                        gated     hold their value in most cycles of a pair
+   delay rings                         372 fewer the output pad and the sign delay shift every
+                                       clocked   register of 231 an engine at every edge; as rings,
+                                                 one entry of each and the pointers (45 registers
+                                                 an engine) are clocked at an edge, and the 48 entry
+                                                 gates on the free-running clock cost about as much
+                                                 as 50 to 100 held registers
    power recovery after routing                  cells on paths with slack are downsized, with the
                                                  slack held at zero or above at every corner
    =================================== ========= ====================================================

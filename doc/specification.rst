@@ -386,6 +386,29 @@ start from any value at power-up and after scan shift or capture, as the other r
 the internal reset must act before the first pair in both cases. A high ``scan_en`` opens every
 change gate.
 
+Delay rings
+~~~~~~~~~~~
+
+The posterior's result waits 9 posterior edges for its output word, and the sign waits 15
+(schedule above). Each delay is a ring of entries rather than a shift register. A one-hot pointer
+rotates at every edge of the posterior bank and is held at entry 0 while the internal reset acts.
+At each edge the entry under the pointer takes the new value, through a gate of its own on the
+free-running clock that is enabled by the posterior's enable and the pointer bit, and the output
+is the entry under the pointer, which was written exactly one ring length of posterior edges
+before. From one ring length of posterior edges after the internal reset ends, the output is
+therefore the same at every edge as that of a shift register of the same length on the posterior
+clock, which covers every word with ``out_valid`` high, while each entry is clocked once in a ring
+length.
+
+.. table:: Delay rings of each engine
+
+   ============ ======= ======== ====================================================
+   ring         entries bits     data
+   ============ ======= ======== ====================================================
+   output pad   9       14       both bit LLRs of the posterior
+   sign delay   15      7        the sign LLR of the read word
+   ============ ======= ======== ====================================================
+
 Scan and test
 -------------
 
