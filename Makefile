@@ -127,6 +127,23 @@ equiv-layout: $(call built,$(RESULTS)/4_place.v)
 .PHONY: checks
 checks: $(CHECKS)
 
+# Workload power of a layout by group and unit, with the activity of the netlist in the simulator
+# POWER_STAGE=place, clock or global_route takes an earlier layout with estimated wires. Each SRAM
+# adds the power that the specification gives beyond its Liberty view.
+include tools/power.mk
+POWER_REPORT = $(RESULTS)/reports/power_report$(if $(filter final,$(POWER_STAGE)),,_$(POWER_STAGE)).rpt
+POWER_MACRO_MW = $(shell python3 -c 'import tomllib; power = tomllib.load(open("signoff/sdm.limits.toml", "rb")).get("power", {}); \
+    print(" ".join(f"{macro} {mw}" for macro, mw in power.get("macro_mw", {}).items()))')
+
+.PHONY: power-report
+power-report: $(call built,$(RESULTS)/$(POWER_DATABASE).odb) $(POWER_SAIF) $(POWER_DIR)/figures.txt scripts/power_report.tcl
+	@set -o pipefail; read -r steady_start steady_end stop_start stop_end < $(POWER_WINDOW_FILE); \
+	POWER_STAGE=$(POWER_STAGE) POWER_SAIF=$(POWER_SAIF) POWER_SCOPE=$(POWER_SCOPE) POWER_TEST=$(POWER_TEST) \
+	POWER_SDC="constraints/sdm_func_case.sdc $(SDC_FILES)" POWER_MACRO_MW="$(POWER_MACRO_MW)" \
+	POWER_WINDOW="$$stop_start $$stop_end" POWER_STEADY="$$steady_start $$steady_end" \
+	POWER_REPORT=$(POWER_REPORT) POWER_COMMIT="$(runs_commit)" \
+	    $(LAYOUT) scripts/power_report.tcl 2>&1 | tee $(POWER_DIR)/report.log
+
 # Plant a fault of tests/faults/ in the built layout, for sign-off's fault runs
 .PHONY: fault-db
 fault-db:
