@@ -169,3 +169,24 @@ the power figure.
                  so the output is not a shift register's until    the reset, which covers every word with          after a reset in traffic); four-state reset
                  one ring length after the reset ends             ``out_valid`` high                               simulation
    ==== ======== ================================================ ================================================ ===========================================
+
+Three more groups (the schedule's sets, the input's set and the posterior's tree validity) were
+given change gates after that, and a third reader worked the change through on the same cases.
+
+.. table:: Review of the added change gates
+
+   ==== ======== ================================================ ================================================ ===========================================
+   id   severity failing case                                     fix                                              covered by
+   ==== ======== ================================================ ================================================ ===========================================
+   S1   serious  four-state netlist simulation: the input's pair  the reset loads the active set into the pair     four-state reset simulation of the RTL; no
+                 set, its copy and the schedule's forward set     set and its copy and clears all three schedule   four-state simulation of the netlist with
+                 reload their own X during the reset, so their    sets                                             traffic is run (listed as open)
+                 gates' enables stay X after it
+   S2   serious  after a minimum reset the third registered tree  the reset clears every tree validity register    as S1
+                 level still holds X at the first posterior edge
+   S3   minor    the plan placed every group beside its bank,     the enable rule of the groups outside a bank is  ``scripts/clock_report.tcl`` lists these
+                 but the schedule's and input's sets have none    stated; they sit beside the free-running         groups beside the free-running registers
+                                                                  registers
+   S4   minor    the idle figure left out the sets that are no    restated as −0.12 to +0.02 mW against release    estimate only; no idle stretch is measured
+                 longer clocked while idle                        1.1
+   ==== ======== ================================================ ================================================ ===========================================

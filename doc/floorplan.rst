@@ -87,20 +87,28 @@ Clocking
 
 There is one clock, ``clk``. Clock gates (ICG cells, test enable on ``scan_en``) stop each engine's
 forward, backward and posterior banks between pairs, and a fourth gate clocks the configuration
-registers. Beside these, eight change gates an engine clock the register groups that hold the
-same value in most cycles (the sets' copies and the validity vectors). A change gate takes the
+registers. Beside these, ten change gates an engine and one in the input stage clock the register
+groups that hold the same value in most cycles (the sets and their copies and the validity
+vectors). A change gate takes the
 free-running clock beside its bank's gate, not below it, and is enabled by its bank's enable and by
 a compare of the group's next value with its current one. Its group therefore sits one gate deep in
-the tree like the rest of the bank, though its subtree is smaller. The clock report lists the mean
-arrival of every gated group beside its bank's, and sign-off's slack judges the loop paths between
-them. The output pad and the sign delay of each engine are rings with one gate an entry, 24 an
-engine, also on the free-running clock. These gates are clocked while the macro is idle, which
-costs about 0.1 to 0.2 mW more than release 1.1 when no pair is in flight. The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
+the tree like the rest of the bank, though its subtree is smaller. The gates of the schedule's and
+the input's sets have no bank and sit one gate deep beside the free-running registers. The clock
+report lists the mean arrival of every gated group beside its bank's and the free-running
+registers', and sign-off's slack judges the paths between them. The output pad and the sign delay of each engine are rings with one gate an entry, 24 an
+engine, also on the free-running clock. These gates and the change gates are clocked while the
+macro is idle, while the schedule's and input's sets no longer are, so the idle power changes by
+about −0.12 to +0.02 mW against release 1.1 (estimate, not measured on an idle stretch). The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
 are taken off the tree builder's macro tree. Each SRAM then gets a BUFx12 beside its clock pins,
 fed from a point on the free-running register tree that is chosen so that the SRAM clock arrives
 about 20 ps ahead of its earliest launching register. The SRAM inputs have 50 ps of hold, and a
 late SRAM clock would add to it (``runs/04-first-route.rst``). Registers on port paths must lie
-within 30 ps of the mean arrival, and ``scripts/clock_report.tcl`` checks it.
+within 30 ps of the mean arrival, and ``scripts/clock_report.tcl`` checks it. The clock enters at
+the middle of the west edge, so the east port registers hang on the longest branch, where the tree
+leaves them anywhere within its skew limit (+28.6 ps in the derivative of release 1.1). After the
+tree is built, each free-running leaf that drives port registers more than 10 ps from the mean
+arrival at the slow corner is fed from another point of the free-running tree, chosen as for the
+SRAMs.
 
 .. table:: Timing budgets at SS, 0.63 V, 100 C
 
@@ -140,7 +148,7 @@ Logic power
 Release 1.1 drew 58.6 mW of logic power on the workload (sign-off's power less the SRAMs), of which
 30.7 mW in registers, 18.5 mW in combinational cells and 9.4 mW in the clock tree. A register that
 loads the same value costs about 1.4 µW at its clock pin and about 0.6 µW of clock tree, and one
-that toggles about 2.2 µW. Release 1.2 lowers the logic power in four ways.
+that toggles about 2.2 µW. Release 1.2 lowers the logic power in five ways.
 
 .. table:: Power measures of release 1.2
 
@@ -152,14 +160,19 @@ that toggles about 2.2 µW. Release 1.2 lowers the logic power in four ways.
                                                  copy equals its metric, and the forward's validity
                                                  copy equals its reachability
    change gates                        about     the sets' copies (with their clones about 1,950
-                                       2,700     registers) and the validity vectors (about 760)
-                                       gated     hold their value in most cycles of a pair
+                                       3,000     registers), the validity vectors (about 930) and
+                                       gated     the schedule's and input's sets (about 130) hold
+                                                 their value in most cycles of a pair
    delay rings                         372 fewer the output pad and the sign delay shift every
                                        clocked   register of 231 an engine at every edge; as rings,
                                                  one entry of each and the pointers (45 registers
                                                  an engine) are clocked at an edge, and the 48 entry
                                                  gates on the free-running clock cost about as much
                                                  as 50 to 100 held registers
+   switching priced in synthesis                 synthesis runs the design on the workload's port
+                                                 activity and weighs each cell's switching and
+                                                 leakage against its area (1% of power worth 1% of
+                                                 area), with its own clock gating off
    power recovery after routing                  cells on paths with slack are downsized, with the
                                                  slack held at zero or above at every corner
    =================================== ========= ====================================================

@@ -375,13 +375,24 @@ save the clock power of the edges that would load the same value again.
                   bound                                            schedule's posterior set
    posterior      the posterior's registered validity              the vector against the operand's
    valid                                                           vector
+   tree valid     the validity of every registered node of the     the nodes against their next
+                  posterior's maximum trees                        values
+   schedule sets  the forward, backward and posterior sets of the  the three sets against their next
+                  schedule                                         values
    ============== ================================================ ==================================
+
+The input stage has one more change gate, on the pair's set and its copy to the engines, compared
+against their next values. The schedule's sets and the input's set are not inside a bank, so their
+gates have load = internal reset ∨ next value ≠ held value, and their registers hold the same value
+at every edge as with the free-running clock.
 
 A set gate compares one copy against its source. Every copy of the group loads at the same edges,
 so the copies are equal to each other once the internal reset has loaded them all, and the RTL
 asserts at every edge of the bank that each copy equals the unit's set. The reset clears the
-validity vectors of the read and the schedule's backward and posterior sets, so that every compare
-sees known values from the reset on, also in a four-state simulation of the netlist. The copies
+validity vectors of the read and of the posterior, the validity of the posterior's trees and the
+schedule's three sets, and loads the active set into the input's pair set and its copy, so that every
+compare sees known values at the end of a reset of the minimum length, also in a four-state
+simulation of the netlist. The copies
 start from any value at power-up and after scan shift or capture, as the other registers do, and
 the internal reset must act before the first pair in both cases. A high ``scan_en`` opens every
 change gate.
