@@ -3,6 +3,8 @@
   "files": [
     "rtl/sdm_sync.sv",
     "rtl/sdm_clock_gate.sv",
+    "rtl/sdm_change_gate.sv",
+    "rtl/sdm_delay_ring.sv",
     "rtl/sdm_ram.sv",
     "rtl/sdm_parser.sv",
     "rtl/sdm_input.sv",

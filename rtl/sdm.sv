@@ -68,6 +68,7 @@ module sdm #(
   sdm_input u_input (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_first       (in_first),
     .in_cfg         (in_cfg),

@@ -4,6 +4,9 @@ module sdm_backward #(
   parameter int GROUPS = 4
 ) (
   input  logic                   clk,
+  input  logic                   root_clk,
+  input  logic                   enable,
+  input  logic                   scan_en,
   input  logic                   checking,
   input  logic                   rst,
   input  logic [2:0]             energy_1,
@@ -20,6 +23,9 @@ module sdm_backward #(
   localparam int STATES = 32;
   localparam int GROUP_STATES = STATES / GROUPS;
 
+  logic                         set_clk;
+  logic                         valid_clk;
+  logic [13:0]                  set;
   logic [STATES-1:0][2:0][2:0]  energy;
   logic [3:1][5:0]              threshold;
   logic [STATES-1:0][7:0]       metric;
@@ -31,10 +37,24 @@ module sdm_backward #(
   logic [STATES-1:0][3:0]       candidate_valid_next;
   logic [STATES-1:0][7:0]       selected;
 
+  // Clock the set's copies when the set changes
+  sdm_change_gate #(
+    .WIDTH (14)
+  ) u_set_gate (
+    .clk         (root_clk),
+    .enable      (enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        ({bound, energy_3, energy_2, energy_1}),
+    .current     (set),
+    .gated_clk   (set_clk)
+  );
+
   // Copy the energies for every state
   // The schedule holds the set through the pass, and a copy per state keeps each shifter
   // select at eight loads.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
+    set <= {bound, energy_3, energy_2, energy_1};
     for (int s = 0; s < STATES; s++) begin
       energy[s] <= {energy_3, energy_2, energy_1};
     end
@@ -46,11 +66,21 @@ module sdm_backward #(
   assign threshold[2] = {1'b0, bound} - {3'b000, energy_2};
   assign threshold[3] = {1'b0, bound} - {3'b000, energy_3};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
     for (int s = 0; s < STATES; s++) begin
       target_valid[s][0] <= (5'(s) <= bound);
       for (int j = 1; j < 4; j++) begin
         target_valid[s][j] <= !threshold[j][5] && (5'(s) <= threshold[j][4:0]);
+      end
+    end
+  end
+
+  // Check that every copy holds the unit's set
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      for (int s = 0; s < STATES; s++) begin
+        assert (energy[s] == set[8:0])
+          else $error("sdm_backward: energy copy of state %0d differs from the set", s);
       end
     end
   end
@@ -97,9 +127,22 @@ module sdm_backward #(
     end
   end
 
+  // Clock the validity when it changes
+  sdm_change_gate #(
+    .WIDTH (4 * STATES)
+  ) u_valid_gate (
+    .clk         (root_clk),
+    .enable      (enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        (candidate_valid_next),
+    .current     (candidate_valid),
+    .gated_clk   (valid_clk)
+  );
+
   // Clear the validity outside a step
   // A cleared stage makes the next metric zero in every state, which is beta_32.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (rst) begin
       candidate_valid <= '0;
     end else begin
@@ -118,10 +161,11 @@ module sdm_backward #(
     );
   end
 
-  // Register the metrics and the posterior's copy
+  // Register the metrics, which the posterior also takes
   always_ff @(posedge clk) begin
     metric <= selected;
-    beta <= selected;
   end
+
+  assign beta = metric;
 
 endmodule

@@ -35,6 +35,8 @@ module sdm_engine #(
   logic                   forward_clk;
   logic                   backward_clk;
   logic                   posterior_clk;
+  logic                   read_valid_clk;
+  logic                   alpha_valid_clk;
   logic                   forward_enable;
   logic                   backward_enable;
   logic                   posterior_enable;
@@ -75,7 +77,7 @@ module sdm_engine #(
   logic [6:0]             posterior_bit1;
   logic [6:0]             posterior_bit0;
   logic [13:0]            padded;
-  logic [SIGN_DELAY-1:0][6:0] sign_pipe;
+  logic [6:0]             delayed_sign;
   logic [6:0]             sign;
 
   // Schedule
@@ -84,6 +86,7 @@ module sdm_engine #(
   ) u_schedule (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .checking            (checking),
     .word_valid          (word_valid),
     .word_first          (word_first),
@@ -151,6 +154,9 @@ module sdm_engine #(
     .GROUPS (GROUPS)
   ) u_forward (
     .clk         (forward_clk),
+    .root_clk    (clk),
+    .enable      (forward_enable),
+    .scan_en     (scan_en),
     .checking    (checking),
     .rst         (rst),
     .energy_1    (energy_1),
@@ -223,10 +229,31 @@ module sdm_engine #(
     .write_data    (llr_write_data)
   );
 
+  // Clock the read validity when it changes
+  sdm_change_gate #(
+    .WIDTH (32)
+  ) u_read_valid_gate (
+    .clk         (clk),
+    .enable      (backward_enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        (llr_read_data[52:21]),
+    .current     (read_valid),
+    .gated_clk   (read_valid_clk)
+  );
+
+  // Clear the validity in the reset, so that the gate compares known values
+  always_ff @(posedge read_valid_clk) begin
+    if (rst) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= llr_read_data[52:21];
+    end
+  end
+
   // Register the read word
   // The upper bits of the stored amplitude LLRs only repeat the sign.
   always_ff @(posedge backward_clk) begin
-    read_valid <= llr_read_data[52:21];
     read_sign <= llr_read_data[20:14];
     read_bit1 <= llr_read_data[11:7];
     read_bit0 <= llr_read_data[4:0];
@@ -249,6 +276,9 @@ module sdm_engine #(
     .GROUPS (GROUPS)
   ) u_backward (
     .clk         (backward_clk),
+    .root_clk    (clk),
+    .enable      (backward_enable),
+    .scan_en     (scan_en),
     .checking    (checking),
     .rst         (rst),
     .energy_1    (backward_set[2:0]),
@@ -265,13 +295,37 @@ module sdm_engine #(
   // Register the posterior's other operands
   always_ff @(posedge posterior_clk) begin
     alpha <= alpha_read_data;
-    alpha_valid <= read_valid;
+  end
+
+  sdm_change_gate #(
+    .WIDTH (32)
+  ) u_alpha_valid_gate (
+    .clk         (clk),
+    .enable      (posterior_enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        (read_valid),
+    .current     (alpha_valid),
+    .gated_clk   (alpha_valid_clk)
+  );
+
+  always_ff @(posedge alpha_valid_clk) begin
+    if (rst) begin
+      alpha_valid <= '0;
+    end else begin
+      alpha_valid <= read_valid;
+    end
   end
 
   sdm_posterior #(
     .DEPTH (POSTERIOR_DEPTH)
   ) u_posterior (
     .clk         (posterior_clk),
+    .root_clk    (clk),
+    .enable      (posterior_enable),
+    .scan_en     (scan_en),
+    .rst         (rst),
+    .checking    (checking),
     .alpha       (alpha),
     .alpha_valid (alpha_valid),
     .beta        (beta),
@@ -290,28 +344,36 @@ module sdm_engine #(
   if (OUTPUT_PAD == 0) begin : g_no_pad
     assign padded = {posterior_bit1, posterior_bit0};
   end else if (OUTPUT_PAD > 0) begin : g_pad
-    logic [OUTPUT_PAD-1:0][13:0] pad;
-
-    always_ff @(posedge posterior_clk) begin
-      pad[0] <= {posterior_bit1, posterior_bit0};
-      for (int stage = 1; stage < OUTPUT_PAD; stage++) begin
-        pad[stage] <= pad[stage-1];
-      end
-    end
-
-    assign padded = pad[OUTPUT_PAD-1];
+    sdm_delay_ring #(
+      .WIDTH (14),
+      .DEPTH (OUTPUT_PAD)
+    ) u_pad (
+      .clk      (clk),
+      .bank_clk (posterior_clk),
+      .enable   (posterior_enable),
+      .rst      (rst),
+      .scan_en  (scan_en),
+      .data_in  ({posterior_bit1, posterior_bit0}),
+      .data_out (padded)
+    );
   end
 
   // Delay the sign to its output word
-  always_ff @(posedge posterior_clk) begin
-    sign_pipe[0] <= read_sign;
-    for (int stage = 1; stage < SIGN_DELAY; stage++) begin
-      sign_pipe[stage] <= sign_pipe[stage-1];
-    end
-  end
+  sdm_delay_ring #(
+    .WIDTH (7),
+    .DEPTH (SIGN_DELAY)
+  ) u_sign_delay (
+    .clk      (clk),
+    .bank_clk (posterior_clk),
+    .enable   (posterior_enable),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .data_in  (read_sign),
+    .data_out (delayed_sign)
+  );
 
   // Limit the sign to -63
-  assign sign = sign_pipe[SIGN_DELAY-1] == 7'h40 ? 7'h41 : sign_pipe[SIGN_DELAY-1];
+  assign sign = delayed_sign == 7'h40 ? 7'h41 : delayed_sign;
 
   // Register the output word, zero between pairs
   always_ff @(posedge clk) begin

@@ -4,6 +4,9 @@ module sdm_forward #(
   parameter int GROUPS = 4
 ) (
   input  logic                   clk,
+  input  logic                   root_clk,
+  input  logic                   enable,
+  input  logic                   scan_en,
   input  logic                   checking,
   input  logic                   rst,
   input  logic [2:0]             energy_1,
@@ -21,11 +24,14 @@ module sdm_forward #(
   localparam int STATES = 32;
   localparam int GROUP_STATES = STATES / GROUPS;
 
+  logic                         set_clk;
+  logic                         valid_clk;
+  logic [13:0]                  set;
   logic [STATES-1:0][2:0][2:0]  energy;
   logic [STATES-1:0]            in_bound;
   logic [STATES-1:0][7:0]       metric;
   logic [STATES-1:1]            reachable;
-  logic [STATES-1:1]            reachable_write;
+  logic [STATES-1:1]            reachable_next;
   logic [STATES-1:0]            valid;
   logic [2:0][STATES-1:0][8:0]  shifted;
   logic [STATES-1:0][3:0][7:0]  candidate;
@@ -34,10 +40,24 @@ module sdm_forward #(
   logic [STATES-1:0][3:0]       candidate_valid_next;
   logic [STATES-1:0][7:0]       selected;
 
+  // Clock the set's copies when the set changes
+  sdm_change_gate #(
+    .WIDTH (14)
+  ) u_set_gate (
+    .clk         (root_clk),
+    .enable      (enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        ({bound, energy_3, energy_2, energy_1}),
+    .current     (set),
+    .gated_clk   (set_clk)
+  );
+
   // Copy the pair's set for every state
   // The inputs hold the set through the pair, and a copy per state keeps each shifter select
   // at nine loads.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
+    set <= {bound, energy_3, energy_2, energy_1};
     for (int s = 0; s < STATES; s++) begin
       energy[s] <= {energy_3, energy_2, energy_1};
       in_bound[s] <= (5'(s) <= bound);
@@ -46,6 +66,18 @@ module sdm_forward #(
 
   // State 0 is reachable at every step
   assign valid = {reachable, 1'b1};
+
+  // Check that every copy holds the unit's set
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      for (int s = 0; s < STATES; s++) begin
+        assert (energy[s] == set[8:0])
+          else $error("sdm_forward: energy copy of state %0d differs from the set", s);
+        assert (in_bound[s] == (5'(s) <= set[13:9]))
+          else $error("sdm_forward: bound copy of state %0d differs from the set", s);
+      end
+    end
+  end
 
   // Shift metric and validity up by each energy
   for (genvar j = 0; j < 3; j++) begin : g_shift
@@ -92,13 +124,32 @@ module sdm_forward #(
     end
   end
 
+  // Clock the validity when it changes
+  for (genvar s = 1; s < STATES; s++) begin : g_reachable
+    assign reachable_next[s] = |candidate_valid[s];
+  end
+
+  sdm_change_gate #(
+    .WIDTH (4 * STATES + STATES - 1)
+  ) u_valid_gate (
+    .clk         (root_clk),
+    .enable      (enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        ({candidate_valid_next, reachable_next}),
+    .current     ({candidate_valid, reachable}),
+    .gated_clk   (valid_clk)
+  );
+
   // Clear the validity outside a step
   // A cleared stage makes the next metric alpha_0, which starts every pair.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (rst) begin
       candidate_valid <= '0;
+      reachable <= '0;
     end else begin
       candidate_valid <= candidate_valid_next;
+      reachable <= reachable_next;
     end
   end
 
@@ -113,38 +164,18 @@ module sdm_forward #(
     );
   end
 
-  // Register the metrics and their validity
+  // Register the metrics
   always_ff @(posedge clk) begin
     metric <= selected;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reachable <= '0;
-    end else begin
-      for (int s = 1; s < STATES; s++) begin
-        reachable[s] <= |candidate_valid[s];
-      end
-    end
+  // Write the memories from the candidates
+  // The first operand of each state is the metric of the step that the stage took, one edge
+  // after the loop register, which is when the memories take it.
+  for (genvar s = 0; s < STATES; s++) begin : g_write
+    assign alpha_write[8*s +: 8] = candidate[s][0];
   end
 
-  // Copy both for the memory writes
-  // The copies keep the memory wires off the loop registers. The validity copy loads beside
-  // the metrics, because the LLR memory is written one cycle ahead of the alpha memories.
-  always_ff @(posedge clk) begin
-    alpha_write <= metric;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reachable_write <= '0;
-    end else begin
-      for (int s = 1; s < STATES; s++) begin
-        reachable_write[s] <= |candidate_valid[s];
-      end
-    end
-  end
-
-  assign valid_write = {reachable_write, 1'b1};
+  assign valid_write = {reachable, 1'b1};
 
 endmodule

@@ -3,6 +3,7 @@
 module sdm_input (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   input  logic            in_valid,
   input  logic            in_first,
@@ -50,6 +51,8 @@ module sdm_input (
   logic [1:0]       stage_bit1_negative;
   logic [1:0]       stage_bit0_negative;
   logic [13:0]      engine_set;
+  logic [13:0]      next_pair_set;
+  logic             set_clk;
 
   // Scale by c/8 and round half away from zero, as a magnitude
   // The sign is folded into the product (|x| = ~x + 1 for negative x), so no
@@ -119,10 +122,24 @@ module sdm_input (
       marked <= 1'b1;
   end
 
+  // Clock the pair's set and its copy when either changes
+  assign next_pair_set = (in_pair && !rst) ? pair_set : active_trellis;
+
+  sdm_change_gate #(
+    .WIDTH (28)
+  ) u_set_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        ({next_pair_set, rst ? active_trellis : pair_set}),
+    .current     ({pair_set, engine_set}),
+    .gated_clk   (set_clk)
+  );
+
   // Take the active set at the first word
-  always_ff @(posedge clk) begin
-    if (!in_pair)
-      pair_set <= active_trellis;
+  always_ff @(posedge set_clk) begin
+    pair_set <= next_pair_set;
   end
 
   // Hold the scale for the word in the port register
@@ -188,8 +205,8 @@ module sdm_input (
   end
 
   // Delay the pair's set to the engines
-  always_ff @(posedge clk) begin
-    engine_set <= pair_set;
+  always_ff @(posedge set_clk) begin
+    engine_set <= rst ? active_trellis : pair_set;
   end
 
   assign energy_1 = engine_set[2:0];

@@ -4,6 +4,11 @@ module sdm_posterior #(
   parameter int DEPTH = 5
 ) (
   input  logic         clk,
+  input  logic         root_clk,
+  input  logic         enable,
+  input  logic         scan_en,
+  input  logic         rst,
+  input  logic         checking,
   input  logic [255:0] alpha,
   input  logic [31:0]  alpha_valid,
   input  logic [255:0] beta,
@@ -29,6 +34,21 @@ module sdm_posterior #(
   localparam int TREE_STAGES = int'(REGISTERED[0]) + int'(REGISTERED[1]) + int'(REGISTERED[2])
                              + int'(REGISTERED[3]) + int'(REGISTERED[4]) + int'(REGISTERED[5]);
   localparam int STAGES = TREE_STAGES + 2;
+
+  // Count the registered validity bits of the trees below a level
+  // Each registered level holds four trees of its nodes, less the first node of amplitude 0.
+  function automatic int valid_base(input int level);
+    int count;
+    count = 0;
+    for (int below = 0; below < level; below++) begin
+      if (REGISTERED[below]) begin
+        count += 4 * (STATES >> below) - 1;
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int TREE_VALID = valid_base(LEVELS + 1);
 
   // Check the depth that the engine assumes
   always_ff @(posedge clk) begin
@@ -109,21 +129,73 @@ module sdm_posterior #(
   logic [2:0]        energy_q [1:3][COPIES];
   logic [5:0]        gamma_q [1:3];
 
+  logic              set_clk;
+  logic              valid_clk;
+
   always_ff @(posedge clk) begin
     alpha_q <= alpha_metric;
     alpha_turn_q <= alpha_turn;
-    valid_q <= alpha_valid[STATES-1:1];
     beta_q <= beta_metric;
     beta_turn_q <= beta_turn;
+    gamma_q[1] <= gamma_1;
+    gamma_q[2] <= gamma_2;
+    gamma_q[3] <= gamma_3;
+  end
+
+  // Clock the validity when it changes
+  sdm_change_gate #(
+    .WIDTH (STATES - 1)
+  ) u_valid_gate (
+    .clk         (root_clk),
+    .enable      (enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        (alpha_valid[STATES-1:1]),
+    .current     (valid_q),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= alpha_valid[STATES-1:1];
+    end
+  end
+
+  // Clock the set's copies when the set changes
+  // Copy 0 stands for all, since every copy loads at the same edges.
+  sdm_change_gate #(
+    .WIDTH (14)
+  ) u_set_gate (
+    .clk         (root_clk),
+    .enable      (enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        ({bound, energy_3, energy_2, energy_1}),
+    .current     ({bound_q, energy_q[3][0], energy_q[2][0], energy_q[1][0]}),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
     bound_q <= bound;
     for (int copy = 0; copy < COPIES; copy++) begin
       energy_q[1][copy] <= energy_1;
       energy_q[2][copy] <= energy_2;
       energy_q[3][copy] <= energy_3;
     end
-    gamma_q[1] <= gamma_1;
-    gamma_q[2] <= gamma_2;
-    gamma_q[3] <= gamma_3;
+  end
+
+  // Check that every copy holds the set of copy 0
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      for (int copy = 1; copy < COPIES; copy++) begin
+        for (int j = 1; j < 4; j++) begin
+          assert (energy_q[j][copy] == energy_q[j][0])
+            else $error("sdm_posterior: energy copy %0d of amplitude %0d differs from copy 0", copy, j);
+        end
+      end
+    end
   end
 
   // Shift the beta metrics and turns down by E_j
@@ -186,6 +258,23 @@ module sdm_posterior #(
     end
   end
 
+  // Clock the trees' validity when it changes
+  logic                  tree_valid_clk;
+  logic [TREE_VALID-1:0] tree_valid_next;
+  logic [TREE_VALID-1:0] tree_valid;
+
+  sdm_change_gate #(
+    .WIDTH (TREE_VALID)
+  ) u_tree_valid_gate (
+    .clk         (root_clk),
+    .enable      (enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        (tree_valid_next),
+    .current     (tree_valid),
+    .gated_clk   (tree_valid_clk)
+  );
+
   // Take the largest sum of each amplitude
   // A node holds the largest sum of its group of states, less 256 times the turns up to its first
   // state, and the turns from its first state to the first state of the next group. Adding 256
@@ -223,9 +312,14 @@ module sdm_posterior #(
         // Leave out the register of a constant valid
         // State 0 always counts for amplitude 0, so the first node of that tree is always valid.
         if (REGISTERED[level] && (j > 0 || n > 0)) begin : g_valid_register
-          always_ff @(posedge clk) begin
-            valid_out[j][n] <= valid[j][n];
+          localparam int INDEX = valid_base(level) + j * NODES + n - 1;
+
+          always_ff @(posedge tree_valid_clk) begin
+            valid_out[j][n] <= valid[j][n] & !rst;
           end
+
+          assign tree_valid_next[INDEX] = valid[j][n] & !rst;
+          assign tree_valid[INDEX] = valid_out[j][n];
         end else begin : g_valid_wire
           assign valid_out[j][n] = valid[j][n];
         end

@@ -5,6 +5,7 @@ module sdm_schedule #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              checking,
   input  logic              word_valid,
   input  logic              word_first,
@@ -50,6 +51,10 @@ module sdm_schedule #(
   logic [1:0]  forward_pair;
   logic        forward_err;
   logic [13:0] forward_set;
+  logic [13:0] next_forward_set;
+  logic [13:0] next_backward_set;
+  logic [13:0] next_posterior_set;
+  logic        set_clk;
   logic        read_start;
   logic        read_active;
   logic [5:0]  read_slot;
@@ -90,10 +95,8 @@ module sdm_schedule #(
   end
 
   // Carry the pair's set along with it
-  always_ff @(posedge clk) begin
-    if (word_valid && word_first) begin
-      forward_set <= {bound, energy_3, energy_2, energy_1};
-    end
+  always_ff @(posedge set_clk) begin
+    forward_set <= next_forward_set;
   end
 
   // Write each word at {parity, block, step}
@@ -133,10 +136,9 @@ module sdm_schedule #(
   end
 
   // Hold the set through the backward pass
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      backward_set <= forward_set;
-    end
+  // The reset clears it, so that the backward unit's change gate compares known values.
+  always_ff @(posedge set_clk) begin
+    backward_set <= next_backward_set;
   end
 
   // Read the steps in reverse order, A31 B31 A30 and so on
@@ -174,11 +176,26 @@ module sdm_schedule #(
   // the backward set, so it keeps a copy of its own.
   assign posterior_load = read_first[1];
 
-  always_ff @(posedge clk) begin
-    if (posterior_load) begin
-      posterior_set <= backward_set;
-    end
+  always_ff @(posedge set_clk) begin
+    posterior_set <= next_posterior_set;
   end
+
+  // Clock the three sets when one of them changes
+  assign next_forward_set = rst ? '0 : (word_valid && word_first) ? {bound, energy_3, energy_2, energy_1} : forward_set;
+  assign next_backward_set = rst ? '0 : read_start ? forward_set : backward_set;
+  assign next_posterior_set = rst ? '0 : posterior_load ? backward_set : posterior_set;
+
+  sdm_change_gate #(
+    .WIDTH (42)
+  ) u_set_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .next        ({next_forward_set, next_backward_set, next_posterior_set}),
+    .current     ({forward_set, backward_set, posterior_set}),
+    .gated_clk   (set_clk)
+  );
 
   // Count the output words
   assign out_start = read_active && read_slot == OUTPUT_SLOT;
