@@ -68,9 +68,16 @@ read_sdc -read_dir /opt/signoff constraints/sdm_func.sdc
 # this, synthesis charges the whole estimated tree to every output path.
 set_clock_latency 0 [get_clocks clk]
 
+# Price switching by the workload's activity at the ports
+# The bench's workload run, with its reset, drives the ports; the tool runs the design on them and
+# weighs each cell's switching and leakage against its area. Its own clock gating stays off, since
+# every gate of the design is instantiated in the RTL.
+read_activity -scope port_activity/bench/dut $env(SYNTH_ACTIVITY)
+set_clock_gating -off
+
 # Synthesize
 # High effort meets the clock by the estimate where medium misses it by a few ps, for twice the time.
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -power 1 -stages $out_dir/stages
 
 # Check the sequential cells
 # Every flop must have an SDFH twin, and the only others are the instantiated ones.

@@ -24,11 +24,12 @@ ASAP7_SS_LIBS = $(foreach vt,LVT SLVT RVT,\
 # Synthesis
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/sdm.v
+SYNTH_ACTIVITY = $(SYNTH_DIR)/ports.vcd
 SYNTH_INPUTS = $(RTL_FILES) design.json tools/synth.tcl constraints/sdm_func.sdc constraints/sdm_func_case.sdc
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+$(SYNTH_NETLIST): $(SYNTH_INPUTS) $(SYNTH_ACTIVITY)
 	@mkdir -p $(SYNTH_DIR)
-	set -o pipefail; $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(ENGINES) $(THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	set -o pipefail; SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(ENGINES) $(THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	tclsh scripts/vt_mix.tcl $@
 
 .PHONY: synth
@@ -71,3 +72,12 @@ sim: $(RTL_FILES) $(BENCH_FILES)
 	    tail -1 $(SIM_DIR)/$$run.log | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/$$run.log; echo "sim: $$run did not end with BENCH PASS"; exit 1; }; \
 	done
 	@echo "sim: all runs passed"
+
+# Port activity of the workload run for synthesis
+$(SYNTH_ACTIVITY): $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) tests/power/port_activity.sv
+	@mkdir -p $(@D)
+	@echo "synth: port activity of the workload run"
+	@$(SIM) sim --threads $(THREADS) --seed $(SIM_SEED) --top port_activity $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    tests/power/port_activity.sv +test=workload +period_ns=$(PERIOD_NS) +vcd_file=$@ > $(@D)/activity.log 2>&1 \
+	    || { tail -20 $(@D)/activity.log; echo "synth: the workload run failed"; exit 1; }
+	@tail -1 $(@D)/activity.log | grep -qx 'BENCH PASS' || { tail -20 $(@D)/activity.log; echo "synth: the workload run did not end with BENCH PASS"; exit 1; }
