@@ -29,7 +29,7 @@ puts "clock: clock pins of [llength $srams] SRAMs detached"
 
 step "clock tree"
 clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
-  -max_skew $clock(max_skew) -no_inverters
+  -sink_clustering_buffer $clock(sink_buffer) -max_skew $clock(max_skew) -no_inverters
 
 step "propagated clocks"
 set ::clock_tree_built 1
@@ -234,6 +234,78 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -corner slow
 report_clock_skew -corner fast
+
+# Feed the leaves of the port registers from the mean arrival
+# The clock enters at the middle of the west edge, so the east port registers hang on the longest
+# branch, where the tree leaves them anywhere within its skew limit (+28.6 ps in the derivative of
+# release 1.1). Each free-running leaf that drives a port register more than the target off the
+# mean register arrival is fed from another point of the free-running tree, chosen as for the SRAMs.
+step "port register leaves"
+estimate_parasitics -placement
+set free_nets {}
+foreach entry $tap_pins {
+  dict set free_nets [[lindex $entry 0] getName] 1
+}
+for {set round 1} {$round <= $clock(port_rounds)} {incr round} {
+  set register_arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_memory]} {
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  set leaves {}
+  foreach pin [port_register_pins] {
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $free_nets [$net getName]]} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+  }
+  set moved 0
+  dict for {leaf arrivals} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {abs($offset) <= $clock(port_target)} {
+      continue
+    }
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    set own [[$inst findITerm Y] getNet]
+    set target [expr {[get_property [get_pins $leaf/A] arrival_max_rise] - $offset}]
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_score inf
+    foreach entry $tap_pins {
+      lassign $entry net pin pin_x pin_y
+      if {$net eq $own || $net eq [$input getNet]} {
+        continue
+      }
+      set distance [ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+      if {$distance > $clock(sram_reach)} {
+        continue
+      }
+      set error [expr {abs([get_property [get_pins $pin] arrival_max_rise] + $clock(sram_wire_delay) * $distance - $target)}]
+      set score [expr {$error <= $clock(sram_tolerance) ? $distance : 1e6 + $error}]
+      if {$score < $best_score} {
+        set best_score $score
+        set best $net
+      }
+    }
+    if {$best eq "" || $best_score >= 1e6 + abs($offset)} {
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    puts [format "clock: leaf %s of %d port registers %+.1f ps from the mean, now fed from %s" \
+      $leaf [llength $arrivals] $offset [$best getName]]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 step "repair after the tree"
 repair_timing -setup -setup_margin $repair(setup_margin) -skip_gate_cloning

@@ -182,14 +182,15 @@ proc output_slack {names} {
 }
 
 # Clone every register over the load limit
-# The scan chain is stitched afterwards and adds a load to every register, so registers are
-# cloned from the limit less one, and loads are split by location into groups of that size. The
+# The scan chain is stitched afterwards and adds a load to every register, and setup repair may
+# rebuild a cone of logic with one more gate on a register's net, so registers are cloned from the
+# limit less those spare loads, and loads are split by location into groups of that size. The
 # copy with the original name keeps the group nearest to it, and each other group gets a copy at
 # its centre. The old buffers and inverters are removed, and repair buffers the new nets again.
-proc clone_registers {} {
+proc clone_pass {} {
   set block [ord::get_db_block]
   set limit $::clone(max_loads)
-  set group_limit [expr {$limit - 1}]
+  set group_limit [expr {$limit - $::clone(spare_loads)}]
   set candidates {}
   set exempt {}
   foreach inst [$block getInsts] {
@@ -271,6 +272,26 @@ proc clone_registers {} {
       largest $largest slack_before $slack]
   }
   puts "clone: [llength $records] registers cloned, [llength $exempt] exempt"
+  return [dict create records $records exempt $exempt]
+}
+
+# Clone until no register is over the limit
+# The copies of a register with several hundred loads can take the register that feeds them
+# over the limit in turn, so passes repeat until none is left.
+proc clone_registers {} {
+  set records {}
+  set exempt {}
+  for {set pass 1} {$pass <= $::clone(passes)} {incr pass} {
+    set result [clone_pass]
+    if {$pass == 1} {
+      set exempt [dict get $result exempt]
+    }
+    if {![llength [dict get $result records]]} {
+      break
+    }
+    puts "clone: pass $pass cloned [llength [dict get $result records]] registers"
+    set records [concat $records [dict get $result records]]
+  }
   return [dict create records $records exempt $exempt]
 }
 

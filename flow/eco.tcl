@@ -64,31 +64,11 @@ proc cell_masters {} {
   return $masters
 }
 
-# Repair on the routed design until sign-off's faults are gone
-# The database is saved ahead of each extraction, which drops the router's patches. Cells that
-# repair leaves alone are locked while new and resized cells are legalized, and only the nets
-# whose pins changed or moved lose their wires and are routed again.
-for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
-  save_stage 8_eco
-  step "extract, round $round"
-  read_extraction $spef
-  if {![timing_faults]} {
-    break
-  }
-  if {$round > $eco(rounds)} {
-    puts "WARNING: eco: faults are left after $eco(rounds) rounds"
-    break
-  }
-  set before [net_signatures]
-  set masters [cell_masters]
-
-  step "repair, round $round"
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco(setup_margin) -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-  repair_timing -hold -hold_margin $eco(hold_margin)
-  limit_slvt
-
+# Legalize the changed cells and route again the nets that changed
+# Cells that the change left alone are locked while new and resized cells are legalized, and only
+# the nets whose pins changed or moved lose their wires and are routed again.
+proc route_changes {before masters round} {
+  set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -115,13 +95,55 @@ for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
       incr touched
     }
   }
-  puts "eco: round $round touched $touched nets"
-  global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+  puts "eco: $round touched $touched nets"
+  global_route -end_incremental -congestion_report_file $::reports_dir/congestion_eco.rpt
 
-  step "detailed route, round $round"
-  detailed_route -output_drc $reports_dir/eco_drc.rpt \
-    -bottom_routing_layer [lindex [split $route(signal_layers) -] 0] \
-    -top_routing_layer [lindex [split $route(signal_layers) -] 1]
+  step "detailed route, $round"
+  detailed_route -output_drc $::reports_dir/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $::route(signal_layers) -] 0] \
+    -top_routing_layer [lindex [split $::route(signal_layers) -] 1]
+}
+
+# Recover power on extracted parasitics
+# Cells on paths with slack beyond the margin are downsized or moved to a slower threshold, which
+# lowers their internal and leakage power. The repair rounds below mend what routing the changed
+# nets costs.
+if {$eco(recover_power) > 0} {
+  save_stage 8_eco
+  step "extract for power recovery"
+  read_extraction $spef
+  set before [net_signatures]
+  set masters [cell_masters]
+
+  step "power recovery"
+  global_route -start_incremental
+  repair_timing -recover_power $eco(recover_power) -setup_margin $eco(recover_margin)
+  route_changes $before $masters "power recovery"
+}
+
+# Repair on the routed design until sign-off's faults are gone
+# The database is saved ahead of each extraction, which drops the router's patches.
+for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
+  save_stage 8_eco
+  step "extract, round $round"
+  read_extraction $spef
+  if {![timing_faults]} {
+    break
+  }
+  if {$round > $eco(rounds)} {
+    puts "WARNING: eco: faults are left after $eco(rounds) rounds"
+    break
+  }
+  set before [net_signatures]
+  set masters [cell_masters]
+
+  step "repair, round $round"
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco(setup_margin) -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco(hold_margin)
+  limit_slvt
+  route_changes $before $masters "round $round"
 }
 puts "eco: [expr {$round - 1}] repair rounds"
 report_stage 8_eco

@@ -72,6 +72,9 @@ set place(seed) 1
 # Synchronizer flops are never copied, because a copy would give the stage ahead of it a second
 # load, which a synchronizer must not have.
 set clone(max_loads) 32
+set clone(passes) 3
+# One load for the scan chain and one for a cone that setup repair rebuilds
+set clone(spare_loads) 2
 set clone(inverter) INVx4_ASAP7_75t_L
 set clone(exempt) {DFFASRHQN*}
 set clone(exempt_reason) "synchronizer flop"
@@ -83,9 +86,14 @@ set scan(column) 3.0
 # Clock tree
 set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock(root_buffer) BUFx16f_ASAP7_75t_L
+# BUFx8 drives the register clusters, where it spends two thirds of the internal energy of BUFx12
+set clock(sink_buffer) BUFx8_ASAP7_75t_L
 set clock(wire_layer) M5
 set clock(max_skew) 30
 set clock(port_window) 30
+# Leaves of port registers further than this from the mean arrival are fed from another point
+set clock(port_target) 10
+set clock(port_rounds) 3
 # Registers on port paths in functional mode, where scan_en holds the chain inputs off and the
 # chain ends drive scan_out
 set clock(port_inputs) {in_* dec_*}
@@ -119,6 +127,10 @@ set eco(scripts) {}
 set eco(rounds) 3
 set eco(setup_margin) 2
 set eco(hold_margin) 2
+
+# Power recovery on the routed design, down to the margin of setup slack at the slow corner
+set eco(recover_power) 100
+set eco(recover_margin) 10
 
 # Fill, in every flavour so that each gap matches the implant of its neighbours
 set finish(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -196,18 +196,23 @@ proc report_stage {name} {
 }
 
 # Compare the clock arrival at port registers with the mean over all registers, late and early
-proc report_port_registers {} {
+proc port_register_pins {} {
   set port_cells [concat \
     [get_fanout -from [get_ports $::clock(port_inputs)] -endpoints_only -only_cells] \
     [get_fanin -to [get_ports $::clock(port_outputs)] -startpoints_only -only_cells]]
   set port_pins {}
-  foreach cell $port_cells {
+  foreach cell [lsort -unique $port_cells] {
     foreach pin [get_pins -quiet -of_objects $cell] {
       if {[get_property $pin is_register_clock]} {
         lappend port_pins $pin
       }
     }
   }
+  return $port_pins
+}
+
+proc report_port_registers {} {
+  set port_pins [port_register_pins]
   set register_pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![get_property [get_property $pin instance] is_memory]} {

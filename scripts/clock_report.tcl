@@ -125,6 +125,41 @@ foreach pin $sram_pins {
   lappend lines [format "%-48s %10.1f %10.1f %8.1f" [get_full_name $cell] $clock_arrival $launch [expr {$launch - $clock_arrival}]]
 }
 
+# Find the clock gate, or the root, above a register's clock pin
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "free-running clock"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [regsub {\.u_cell$} [$inst getName] ""]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "free-running clock"
+}
+
+# List each gated group's arrival beside its bank's
+# Change gates sit beside their bank's gate, and sign-off's slack judges the paths between them.
+set groups [dict create]
+foreach pin $register_pins {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL"} {
+    lappend failures "no database pin for [get_full_name $pin]"
+    continue
+  }
+  dict lappend groups [gate_above $iterm] [lindex [arrival $pin slow] 0]
+}
+lappend lines "" [format "%-48s %8s %8s %8s %8s" "gated group (slow corner, early)" registers min mean max]
+foreach gate [lsort [dict keys $groups]] {
+  lassign [summary [dict get $groups $gate]] low mean high
+  lappend lines [format "%-48s %8d %8.1f %8.1f %8.1f" $gate [llength [dict get $groups $gate]] $low $mean $high]
+}
+
 set report [open $report_file w]
 puts $report "Clock arrivals in ps with extracted parasitics, $database"
 foreach line $lines {

@@ -13,7 +13,7 @@ set stages {
   forward   1 "shift and add"             {u_forward\.candidate(_valid)?\[}
   forward   2 "compare and select"        {u_forward\.(metric|reachable)\[}
   backward  1 "shift and add"             {u_backward\.candidate(_valid)?\[}
-  backward  2 "compare and select"        {u_backward\.(metric|beta)\[}
+  backward  2 "compare and select"        {u_backward\.metric\[}
   posterior 1 "unwrap"                    {u_posterior\.(alpha_q|alpha_turn_q|beta_q|beta_turn_q|valid_q)\[}
   posterior 2 "sums, tree levels 0 and 1" {u_posterior\.g_tree\[1\]\.}
   posterior 3 "tree levels 2 and 3"       {u_posterior\.g_tree\[3\]\.}
