@@ -12,3 +12,9 @@ build = "build/sdm"
 synth = "$build/synth/sdm.v"
 def = "$build/9_final.def"
 gds = "$build/sdm.gds"
+
+# Logic power on the workload at most 85% of release 1.1's 58.6 mW (sign-off's power less the SRAMs)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 49.8

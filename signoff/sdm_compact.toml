@@ -17,3 +17,9 @@ gds = "$build/sdm.gds"
 [[goal]]
 figure = "die_area_um2"
 max = 24400.0
+
+# Logic power on the workload at most 85% of release 1.1's 58.2 mW (sign-off's power less the SRAMs)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 49.5
