@@ -238,15 +238,53 @@ report_clock_skew -corner fast
 # Feed the leaves of the port registers from the mean arrival
 # The clock enters at the middle of the west edge, so the east port registers hang on the longest
 # branch, where the tree leaves them anywhere within its skew limit (+28.6 ps in the derivative of
-# release 1.1). Each free-running leaf that drives a port register more than the target off the
-# mean register arrival is fed from another point of the free-running tree, chosen as for the SRAMs.
+# release 1.1). Each cell that takes port registers off the free-running tree, a leaf buffer or a
+# clock gate, is fed from another point of the tree where its registers are more than the target
+# off the mean register arrival, chosen as for the SRAMs.
 step "port register leaves"
+
+# Find the clock pins of a buffer or clock gate
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc clock_output {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+# Find the cell that drives a register's clock pin straight from the free-running tree
+# This is a leaf buffer, or a clock gate that drives its registers without buffers. A register
+# further down a gated tree is left where it is, since moving its gate would move the whole bank.
+proc tree_leaf {net free_nets} {
+  set start $net
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set input [[$inst findITerm [clock_input $inst]] getNet]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    if {[dict exists $free_nets [$input getName]]} {
+      return [expr {$net eq $start ? [$inst getName] : ""}]
+    }
+    set net $input
+  }
+  return ""
+}
 estimate_parasitics -placement
 set free_nets {}
 foreach entry $tap_pins {
   dict set free_nets [[lindex $entry 0] getName] 1
 }
-for {set round 1} {$round <= $clock(port_rounds)} {incr round} {
+# Measure how far the port registers of each such cell lie from the mean register arrival
+proc port_offsets {free_nets} {
+  set block [ord::get_db_block]
   set register_arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![get_property [get_property $pin instance] is_memory]} {
@@ -256,23 +294,31 @@ for {set round 1} {$round <= $clock(port_rounds)} {incr round} {
   set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
   set leaves {}
   foreach pin [port_register_pins] {
-    set net [[$block findITerm [get_full_name $pin]] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![dict exists $free_nets [$net getName]]} {
-      continue
+    set leaf [tree_leaf [[$block findITerm [get_full_name $pin]] getNet] $free_nets]
+    if {$leaf ne ""} {
+      dict lappend leaves $leaf [get_property $pin arrival_max_rise]
     }
-    dict lappend leaves [[$driver getInst] getName] [get_property $pin arrival_max_rise]
   }
-  set moved 0
+  set offsets {}
   dict for {leaf arrivals} $leaves {
-    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    if {abs($offset) <= $clock(port_target)} {
+    dict set offsets $leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  }
+  return $offsets
+}
+
+# Move each cell off target, then keep only the moves that brought its registers nearer the mean
+set settled {}
+for {set round 1} {$round <= $clock(port_rounds)} {incr round} {
+  set offsets [port_offsets $free_nets]
+  set moves {}
+  dict for {leaf offset} $offsets {
+    if {abs($offset) <= $clock(port_target) || [dict exists $settled $leaf]} {
       continue
     }
     set inst [$block findInst $leaf]
-    set input [$inst findITerm A]
-    set own [[$inst findITerm Y] getNet]
-    set target [expr {[get_property [get_pins $leaf/A] arrival_max_rise] - $offset}]
+    set input [$inst findITerm [clock_input $inst]]
+    set own [[$inst findITerm [clock_output $inst]] getNet]
+    set target [expr {[get_property [get_pins $leaf/[clock_input $inst]] arrival_max_rise] - $offset}]
     lassign [$inst getLocation] x y
     set best {}
     set best_score inf
@@ -292,19 +338,38 @@ for {set round 1} {$round <= $clock(port_rounds)} {incr round} {
         set best $net
       }
     }
-    if {$best eq "" || $best_score >= 1e6 + abs($offset)} {
+    if {$best eq "" || $best_score >= 1e6} {
+      puts [format "clock: %s of port registers stays, %+.1f ps off the mean, no point of the tree fits" $leaf $offset]
+      dict set settled $leaf 1
       continue
     }
+    dict set moves $leaf [list [$input getNet] $offset]
     $input disconnect
     $input connect $best
-    puts [format "clock: leaf %s of %d port registers %+.1f ps from the mean, now fed from %s" \
-      $leaf [llength $arrivals] $offset [$best getName]]
-    incr moved
   }
-  if {!$moved} {
+  if {![dict size $moves]} {
     break
   }
   estimate_parasitics -placement
+  set after [port_offsets $free_nets]
+  set reverted 0
+  dict for {leaf move} $moves {
+    lassign $move old_net offset
+    set now [expr {[dict exists $after $leaf] ? [dict get $after $leaf] : $offset}]
+    if {abs($now) < abs($offset)} {
+      puts [format "clock: %s of port registers moved from %+.1f to %+.1f ps off the mean" $leaf $offset $now]
+      continue
+    }
+    set input [[$block findInst $leaf] findITerm [clock_input [$block findInst $leaf]]]
+    $input disconnect
+    $input connect $old_net
+    dict set settled $leaf 1
+    incr reverted
+    puts [format "clock: %s of port registers stays, %+.1f ps off the mean (%+.1f ps when moved)" $leaf $offset $now]
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
+  }
 }
 
 step "repair after the tree"
