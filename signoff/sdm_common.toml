@@ -118,7 +118,7 @@ needs = ["$build/9_final.odb", "$build/handoff/sdm_SS.spef", "$build/handoff/sdm
 
 [[fault]]
 name = "clone_input_moved"
-build = "python3 tests/faults/clone_input_moved.py $build/4_place.v 'u_engine_0.u_forward.energy[100]$_DFF_P__clone_1' 'u_engine_0.u_forward.energy[12]$_DFF_P_'"
+build = "python3 tests/faults/clone_input_moved.py $build/4_place.v u_engine_0.u_schedule.backward_step u_engine_0.u_schedule.read_"
 command = "make equiv-clones THREADS=2 DESIGN=$level"
 says = "exit 1 (not equivalent)"
 needs = ["$build/4_place.v", "$build/synth/sdm.v"]
