@@ -35,8 +35,17 @@ set rows [expr {int(ceil(sqrt($core_target / $floorplan(aspect)) / $row_height))
 if {$rows % 2} {
   incr rows
 }
+set sites [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
+
+# Keep the outline frozen at the RTL freeze, where the settings give it
+# The formula above follows the netlist's area, which moves with every change of the RTL.
+if {[info exists floorplan(rows)]} {
+  puts [format "outline from the formula %d rows by %d sites, frozen at %d rows by %d sites" \
+    $rows $sites $floorplan(rows) $floorplan(sites)]
+  set rows $floorplan(rows)
+  set sites $floorplan(sites)
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_target / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 puts [format "standard cells %.1f um2 with scan flops (scan adds %.1f), macros %.1f um2" \
   $cell_area $scan_growth $macro_area]

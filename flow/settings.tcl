@@ -28,6 +28,9 @@ set kit(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 # Floorplan
 set floorplan(utilization) 0.54
 set floorplan(aspect) 1.5
+# Frozen outline of release 1.0: core 203.796 x 136.620 um, die 205.956 x 139.320 um
+set floorplan(rows) 506
+set floorplan(sites) 3774
 set floorplan(margin) 1.08
 set floorplan(channel) 8.0
 set floorplan(halo) 1.08

@@ -3,6 +3,9 @@
 
 # Floorplan
 set floorplan(utilization) 0.64
+# Frozen outline of release 1.1: core 187.488 x 125.280 um, die 189.648 x 128.520 um
+set floorplan(rows) 464
+set floorplan(sites) 3472
 
 # Power grid
 # The core's M7 straps keep the wider pitch for the signal tracks, and each SRAM gets two M7 straps
