@@ -65,13 +65,24 @@ and shifts a pattern through every chain, then captures once and shifts the resu
 checks itself with ``python3 model/check_model.py`` (hand-worked blocks and an exhaustive max-log
 on short blocks).
 
+The change gates of release 1.2 clock a register group only when its next value differs from
+the one that it holds, so the bench runs see the same values as with the bank gates alone. The
+forward, backward and posterior units assert at every bank edge after the reset that each copy of
+the set equals the unit's own (``make sim`` and sign-off's bench). With one per-state copy left
+unloaded, in the forward unit at state 12 and in the backward unit at state 7, the workload run
+failed with 194 and 62 assertion errors. The delay rings give a shift register's output from one
+ring length after the reset, which covers every word with ``out_valid`` high. The clock-gate check
+probes only the bank and configuration gates, not the change gates or the ring entries.
+
 Equivalence
 -----------
 
 ``make equiv-layout`` proves the placed netlist, with its scan chains and 473 register copies,
 equal to the RTL in two steps: the synthesized netlist against the RTL, then the placed netlist
 against the synthesized one, with every copy paired with its source by name. Both run in CI with
-``scan_en`` held at 0, and the second takes about 12 s. Sign-off's own equiv and rtl checks judge
+``scan_en`` held at 0. Both netlists must come from the same RTL: ``make equiv-clones``
+synthesizes its folder again when the RTL has changed since the layout, and a placed netlist of
+older RTL then ends undecided. Sign-off's own equiv and rtl checks judge
 the routed netlist.
 
 Known gaps
