@@ -120,7 +120,7 @@ needs = ["$build/9_final.odb", "$build/handoff/sdm_SS.spef", "$build/handoff/sdm
 name = "clone_input_moved"
 build = "python3 tests/faults/clone_input_moved.py $build/4_place.v u_engine_0.u_schedule.backward_step u_engine_0.u_schedule.read_"
 command = "make equiv-clones THREADS=2 DESIGN=$level"
-says = "exit 1 (not equivalent)"
+says = "EQUIV FAIL"
 needs = ["$build/4_place.v", "$build/synth/sdm.v"]
 
 [[fault]]
