@@ -300,8 +300,9 @@ Power and bumps
 ---------------
 
 ``VDD`` (0.7 V nominal) and ``VSS`` are the macro's M9 straps. The macro has no other supply pins,
-and you connect it from the DSP's bumps alone. On the workload the macro draws 150.7 mW, of which
-92.1 mW are in the SRAMs (each SRAM's Liberty power plus the specification's 3 mW). The power
+and you connect it from the DSP's bumps alone. On the workload the macro of release 1.2 draws 142.1 mW, of which
+92.1 mW are in the SRAMs (each SRAM's Liberty power plus the specification's 3 mW), against
+150.7 mW in release 1.1 (run 16). The power
 rests on the SRAM's typical-only Liberty, so it is an estimate.
 
 The DSP's bumps for each rail are on a 50 µm pitch, with pads 16 µm square. In the alignment that
@@ -312,7 +313,7 @@ pitch, so most copies see the pattern shifted. ``make bumps`` writes the bump so
 of 0, 12.5, 25 and 37.5 µm in x and y, a full pitch in each direction (``signoff/bumps/``), and
 sign-off's IR check was run at each.
 
-.. table:: Worst static drop of either rail at each bump offset, % of 0.7 V (limit 3%)
+.. table:: Worst static drop of either rail at each bump offset, % of 0.7 V (limit 3%), at release 1.1's power (run 8); release 1.2 draws less and gave 1.29% at offset (0, 0) (run 16), the other offsets were not run again
 
    ========= ======= ======= ======= =======
    dy \\ dx   0       12.5    25      37.5
@@ -371,20 +372,20 @@ Timing
 ~~~~~~
 
 At SS the clock reaches the registers 276.3 to 306.2 ps (early) and 307.6 to 350.3 ps (late) after
-the ``clk`` pin, and the port registers lie within 29.5 ps of the mean arrival (limit 30 ps). The
-view comparison of run 13 found every arc of the three views at most 0.07 ps more optimistic than
-the flat layout (limit 0.5 ps), so the views can stand for the layout as for release 1.0.
+the ``clk`` pin in release 1.1. In release 1.2 the port registers lie within 22.2 ps of the mean
+arrival (limit 30 ps), and the views were written again from the new layout; their comparison
+found every arc at most 0.01 ps more optimistic than the flat layout (limit 0.5 ps, run 16).
 
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-On the workload the derivative draws 150.3 mW, of which 92.1 mW are in the SRAMs (an estimate, as
-above). In its own alignment the ``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at
+On the workload the derivative of release 1.2 draws 141.7 mW, of which 92.2 mW are in the SRAMs
+(an estimate, as above), against 150.3 mW in release 1.1 (run 16). In its own alignment the ``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at
 x = 25 + 50i µm from its west edge, on rows at y = 14.26 + 50j µm from its south edge, which puts a
 row over each α SRAM row. ``make bumps DESIGN=sdm_compact`` writes the shifted patterns to
 ``signoff/bumps/sdm_compact/``.
 
-.. table:: Worst static drop of either rail at each bump offset for the derivative, % of 0.7 V (limit 3%, run 12)
+.. table:: Worst static drop of either rail at each bump offset for the derivative, % of 0.7 V (limit 3%, run 12, release 1.1's power); release 1.2 gave 1.26% at (0, 0) (run 16), the other offsets were not run again
 
    ========= ======= ======= ======= =======
    dy \\ dx   0       12.5    25      37.5

@@ -1,18 +1,31 @@
 Releases
 ========
 
-Release 1.1 of Childers-SDM is commit b913e30 of the ``main`` branch. It holds two designs of the
-flat hard macro ``sdm`` on ASAP7 at 1.125 GHz, each with two engines and ten fakeregfile_128x64
-SRAMs, and the views that the DSP's top level needs to place either:
+Release 1.2 of Childers-SDM is built from commit 4dad5cd of the ``main`` branch. It holds the same two designs
+of the flat hard macro ``sdm`` on ASAP7 at 1.125 GHz as release 1.1, each with two engines and ten
+fakeregfile_128x64 SRAMs, in the same outlines, with the same ports, pin map, clock, modes and
+constraints, and with less logic power:
 
-* ``sdm``, release 1.0 (commit 630a855), in its frozen outline of 205.956 × 139.320 µm, whose
-  final DEF is unchanged (md5 2cea4ed9eb5dcea8f5abc439c4e7cf12 at eight threads);
-* ``sdm_compact``, the compact derivative, with the same netlist, ports and constraints in a die
-  of 189.648 × 128.520 µm, 15.06% smaller.
+* ``sdm``, in release 1.0's frozen outline of 205.956 × 139.320 µm, 49.96 mW of logic power on the
+  workload against 58.6 mW in release 1.1;
+* ``sdm_compact``, the compact derivative in a die of 189.648 × 128.520 µm, 49.51 mW against
+  58.2 mW.
 
-Both were built from a fresh clone with an empty build folder and signed off in that build
-(``runs/14-release.rst``). Release 1.1 also rewrites the timing views of both designs, so that
-every arc is at least as pessimistic as the flat layout, and replaces the views of release 1.0.
+The RTL changed for power (change gates, delay rings, one copy of each register), so both layouts
+and their timing views are new and replace those of release 1.1. Both were built from a fresh
+clone with an empty build folder (``runs/16-release.rst``). Their recorded sign-off runs passed every
+check but the logic power goals, which ``signoff/pending`` lists, so release 1.2 is not signed
+off and the release bars were not run.
+
+.. table:: Releases
+
+   ======== ======== ================================================================
+   release  commit   designs
+   ======== ======== ================================================================
+   1.0      630a855  ``sdm``
+   1.1      b913e30  ``sdm`` (the layout of 1.0) and ``sdm_compact``
+   1.2      4dad5cd  ``sdm`` and ``sdm_compact``, new RTL, same outlines; not signed
+   ======== ======== ================================================================
 
 Contents
 --------
@@ -22,7 +35,8 @@ Contents
    ============================ ==============================================================
    item                         where
    ============================ ==============================================================
-   RTL, frozen at 80d9e07       ``rtl/``, with the SRAM and kit-cell models in ``models/``
+   RTL, changed for power in    ``rtl/``, with the SRAM and kit-cell models in ``models/``
+   00d88f7
    specification and interface  ``doc/specification.rst``, ``doc/interface.rst``
    reference model and cases    ``model/``, ``tests/cases/``
    testbench and checks         ``tb/``, ``tests/faults/``
@@ -45,11 +59,13 @@ checks them, and they are equal from build to build at the same thread count.
 Sign-off
 --------
 
-For each design ``make signoff`` ran sign-off and every project check, and ended SIGNOFF PASS
-with 29 checks passed. ``signoff run signoff/NAME.toml --release`` then ended SIGNOFF PASS with 30
-checks passed and nothing open (frozen, antenna, rebuilt and levels are not applicable). The main
-figures are in the README's targets table and in ``runs/signoff.csv``, one set of rows for each
-design.
+For each design of release 1.2 the layout was built by ``make signoff`` and judged by
+``signoff run signoff/NAME.toml -j 4 --record`` and ``make -k checks``. Both sign-off runs ended
+SIGNOFF FAIL with 28 checks passed and only the logic power goal failed (49.96 mW against 49.8,
+49.51 mW against 49.5), and every project check passed. With the goals listed in
+``signoff/pending`` the verdict is open, and ``--release`` was not run. The figures are in the
+README's targets table and in ``runs/signoff.csv``, one set of rows for each design. Release 1.1
+was signed off with 29 and 30 checks passed (``runs/14-release.rst``).
 
 Tools
 -----
@@ -71,8 +87,10 @@ checkout, and run::
     signoff run signoff/sdm.toml --release
     signoff run signoff/sdm_compact.toml --release
 
-The run times are in ``runs/14-release.rst``, and together the commands rebuild every result from
-the committed files. Use the default of eight threads: the layout repeats exactly at a fixed
+The run times are in ``runs/16-release.rst``, and together the commands rebuild every result from
+the committed files. To rebuild an earlier release, check out its commit (630a855 for 1.0,
+b913e30 for 1.1) in a clone of its own, link its ``build/`` to an empty folder and run the same
+commands there; release 1.0 has no ``DESIGN=sdm_compact``. Use the default of eight threads: the layout repeats exactly at a fixed
 thread count, and another count gives a slightly different layout.
 
 Open items
