@@ -1,7 +1,7 @@
 Releases
 ========
 
-Release 1.2 of Childers-SDM is built from commit 4dad5cd of the ``main`` branch. It holds the same two designs
+Release 1.2 of Childers-SDM is built from commit 7d7c111 of the ``main`` branch (``sdm``'s layout is the same from 5ac9373 on, and 4dad5cd records both designs' rows). It holds the same two designs
 of the flat hard macro ``sdm`` on ASAP7 at 1.125 GHz as release 1.1, each with two engines and ten
 fakeregfile_128x64 SRAMs, in the same outlines, with the same ports, pin map, clock, modes and
 constraints, and with less logic power:
@@ -24,7 +24,7 @@ off and the release bars were not run.
    ======== ======== ================================================================
    1.0      630a855  ``sdm``
    1.1      b913e30  ``sdm`` (the layout of 1.0) and ``sdm_compact``
-   1.2      4dad5cd  ``sdm`` and ``sdm_compact``, new RTL, same outlines; not signed
+   1.2      7d7c111  ``sdm`` and ``sdm_compact``, new RTL, same outlines; not signed
    ======== ======== ================================================================
 
 Contents
