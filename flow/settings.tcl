@@ -92,7 +92,12 @@ set clock(root_buffer) BUFx16f_ASAP7_75t_L
 # BUFx8 drives the register clusters, where it spends two thirds of the internal energy of BUFx12
 set clock(sink_buffer) BUFx8_ASAP7_75t_L
 set clock(wire_layer) M5
-set clock(max_skew) 30
+# Limit on the tree's skew, the builder's reserve for routing included. At 30 ps the builder kept
+# 46 ps back for a tree with skew on purpose, which took up the whole limit (CTS-0911), and the
+# trees it built then varied between layouts (758 to 1,051 clock buffers, 7.45 to 8.20 mW in runs
+# 15 and 16). At 56 ps it finds nothing to gain by skew on purpose and builds a balanced tree: 753
+# buffers, 21.1 ps of skew, on the placement of release 1.2's sdm.
+set clock(max_skew) 56
 set clock(port_window) 30
 # Leaves of port registers further than this from the mean arrival are fed from another point
 set clock(port_target) 10
