@@ -29,7 +29,8 @@ puts "clock: clock pins of [llength $srams] SRAMs detached"
 
 step "clock tree"
 clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
-  -sink_clustering_buffer $clock(sink_buffer) -max_skew $clock(max_skew) -no_inverters
+  -sink_clustering_buffer $clock(sink_buffer) -max_skew $clock(max_skew) \
+  -max_slew $clock(max_slew) -no_inverters
 
 step "propagated clocks"
 set ::clock_tree_built 1

@@ -98,6 +98,13 @@ set clock(wire_layer) M5
 # 15 and 16). At 56 ps it finds nothing to gain by skew on purpose and builds a balanced tree: 753
 # buffers, 21.1 ps of skew, on the placement of release 1.2's sdm.
 set clock(max_skew) 56
+# Slew that the leaves aim at on the register clock pins. The builder's own aim of 32.6 ps at SS
+# (the libraries' pace) gave the derivative 783 leaves for 14,192 sinks. Trial trees on its
+# placement at SS with default activity: 45 ps, 606 leaves, clock tree -0.76 mW and registers
+# +0.1 mW; 55 ps, 467 leaves, -1.44 and +0.3 mW. Sign-off's limit is 60 ps at typical, where
+# release 1.2's trees measured 0.75 of the aim at SS (24.4 ps for 32.6), so 50 ps should read about
+# 38 ps there, and it costs the registers' clock-to-output and setup a few picoseconds at SS.
+set clock(max_slew) 50
 set clock(port_window) 30
 # Leaves of port registers further than this from the mean arrival are fed from another point
 set clock(port_target) 10
