@@ -59,15 +59,16 @@ Every macro's west edge lies on an M5 track, which the router needs to reach the
 .. figure:: floorplan.png
    :alt: Placed cells of the final layout, coloured by unit
 
-   Placed cells of the final layout with the routing hidden. Engine 0 is drawn in the full colour
+   Placed cells of release 1.2's final layout (run 17) with the routing hidden. Engine 0 is drawn in the full colour
    of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers only, so every
    other cell takes the unit of the nearest register that it feeds. You can redraw the picture
    from the final DEF with ``make floorplan-picture``.
 
 The hatched pin channels lie west of each macro. Both forward recursions fill the west end of
-their halves around the input strip, and the posterior of engine 0 takes the centre of the die
-between the rows, with its backward recursion to the east. Engine 1's backward recursion lies in
-the north-east corner, above its posterior in the south-east.
+their halves around the input strip, and the posterior of engine 1 takes the centre of the die
+between the rows, with its backward recursion to the south-east of it. Engine 0's posterior lies in
+the north-east corner, above its backward recursion at the east edge. The placement is free, so
+the units' places change between netlists: in release 1.0 engine 0's posterior took the centre.
 
 Registers that drive more than 32 loads are cloned after global placement, with their loads split
 by location, before the scan chains are stitched. ``runs/clones.rpt`` lists each register with its
@@ -88,27 +89,32 @@ Clocking
 There is one clock, ``clk``. Clock gates (ICG cells, test enable on ``scan_en``) stop each engine's
 forward, backward and posterior banks between pairs, and a fourth gate clocks the configuration
 registers. Beside these, ten change gates an engine and one in the input stage clock the register
-groups that hold the same value in most cycles (the sets and their copies and the validity
-vectors). A change gate takes the
-free-running clock beside its bank's gate, not below it, and is enabled by its bank's enable and by
-a compare of the group's next value with its current one. Its group therefore sits one gate deep in
-the tree like the rest of the bank, though its subtree is smaller. The gates of the schedule's and
-the input's sets have no bank and sit one gate deep beside the free-running registers. The clock
-report lists the mean arrival of every gated group beside its bank's and the free-running
-registers', and sign-off's slack judges the paths between them. The output pad and the sign delay of each engine are rings with one gate an entry, 24 an
-engine, also on the free-running clock. These gates and the change gates are clocked while the
-macro is idle, while the schedule's and input's sets no longer are, so the idle power changes by
-about −0.12 to +0.02 mW against release 1.1 (estimate, not measured on an idle stretch). The tree uses LVT buffers, with the clock wires estimated on M5. The SRAM clock pins
-are taken off the tree builder's macro tree. Each SRAM then gets a BUFx12 beside its clock pins,
-fed from a point on the free-running register tree that is chosen so that the SRAM clock arrives
-about 20 ps ahead of its earliest launching register. The SRAM inputs have 50 ps of hold, and a
-late SRAM clock would add to it (``runs/04-first-route.rst``). Registers on port paths must lie
-within 30 ps of the mean arrival, and ``scripts/clock_report.tcl`` checks it. The clock enters at
-the middle of the west edge, so the east port registers hang on the longest branch, where the tree
-leaves them anywhere within its skew limit (+28.6 ps in the derivative of release 1.1). After the
-tree is built, each free-running leaf that drives port registers more than 10 ps from the mean
-arrival at the slow corner is fed from another point of the free-running tree, chosen as for the
-SRAMs.
+groups that hold the same value in most cycles (the sets and their copies and the validity vectors).
+A change gate takes the free-running clock beside its bank's gate, not below it, and is enabled by
+its bank's enable and by a compare of the group's next value with its current one. Its group
+therefore sits one gate deep in the tree like the rest of the bank, though its subtree is smaller.
+The gates of the schedule's and the input's sets have no bank and sit one gate deep beside the
+free-running registers. The clock report lists the mean arrival of every gated group beside its
+bank's and the free-running registers', and sign-off's slack judges the paths between them. The
+output pad and the sign delay of each engine are rings with one gate an entry, 24 an engine, also on
+the free-running clock. These gates and the change gates are clocked while the macro is idle, while
+the schedule's and input's sets no longer are, so the idle power changes by about −0.12 to +0.02 mW
+against release 1.1 (estimate, not measured on an idle stretch). The tree uses LVT buffers, with the
+clock wires estimated on M5. Its builder is held to 56 ps of skew, its own reserve for routing
+included, and its leaves aim at 50 ps of slew on the register clock pins at SS. At a skew limit of
+30 ps the reserve took up the whole limit and the trees varied from 758 to 1,051 buffers between
+layouts of the same netlist; at 56 ps the builder makes a balanced tree (skew 20 to 26 ps), and the
+slower leaves let each drive more registers, 636 buffers in ``sdm`` and 588 in the derivative
+(``runs/17-release.rst``). The SRAM clock pins are taken off the tree builder's macro tree. Each
+SRAM then gets a BUFx12 beside its clock pins, fed from a point on the free-running register tree
+that is chosen so that the SRAM clock arrives about 20 ps ahead of its earliest launching register.
+The SRAM inputs have 50 ps of hold, and a late SRAM clock would add to it
+(``runs/04-first-route.rst``). Registers on port paths must lie within 30 ps of the mean arrival,
+and ``scripts/clock_report.tcl`` checks it. The clock enters at the middle of the west edge, so the
+east port registers hang on the longest branch, where the tree leaves them anywhere within its skew
+limit (+28.6 ps in the derivative of release 1.1). After the tree is built, each free-running leaf
+that drives port registers more than 10 ps from the mean arrival at the slow corner is fed from
+another point of the free-running tree, chosen as for the SRAMs.
 
 .. table:: Timing budgets at SS, 0.63 V, 100 C
 
@@ -148,7 +154,7 @@ Logic power
 Release 1.1 drew 58.6 mW of logic power on the workload (sign-off's power less the SRAMs), of which
 30.7 mW in registers, 18.5 mW in combinational cells and 9.4 mW in the clock tree. A register that
 loads the same value costs about 1.4 µW at its clock pin and about 0.6 µW of clock tree, and one
-that toggles about 2.2 µW. Release 1.2 lowers the logic power in five ways.
+that toggles about 2.2 µW. Release 1.2 lowers the logic power in six ways.
 
 .. table:: Power measures of release 1.2
 
@@ -174,7 +180,13 @@ that toggles about 2.2 µW. Release 1.2 lowers the logic power in five ways.
                                                  leakage against its area (1% of power worth 1% of
                                                  area), with its own clock gating off
    power recovery after routing                  cells on paths with slack are downsized, with the
-                                                 slack held at zero or above at every corner
+                                                 slack held at zero or above at every corner; in
+                                                 both release layouts the repair took every pass
+                                                 back, because each cost slack
+   bounded clock tree                            a skew limit above the builder's reserve and a
+                                                 leaf slew of 50 ps: 636 and 588 clock buffers,
+                                                 7.03 and 6.69 mW of clock tree against 8.20 and
+                                                 7.80 in run 16
    =================================== ========= ====================================================
 
 The removed copies change no stage and no path in the loops. The memory write now loads the
@@ -365,11 +377,11 @@ that feeds it, one of them in the centre of the die.
 .. figure:: floorplan_compact.png
    :alt: Placed cells of the derivative's final layout, coloured by unit
 
-   Placed cells of the derivative's final layout, drawn as ``doc/floorplan.png`` is drawn for
-   release 1.0 (``make floorplan-picture DESIGN=sdm_compact``). The seeded trial is drawn in
+   Placed cells of the derivative's final layout of release 1.2 (run 17), drawn as
+   ``doc/floorplan.png`` is drawn (``make floorplan-picture DESIGN=sdm_compact``). The seeded trial is drawn in
    ``runs/11-seeded-placement.png``.
 
 In the free placement engine 0's forward recursion fills the north-west and engine 1's the
-south-west. Engine 0's posterior lies in the north-east and its backward recursion in the
-south-east, in engine 1's half. Engine 1's posterior takes the centre of the die between the rows,
-with its backward recursion to its east under engine 0's row.
+south-west. Engine 0's posterior takes the centre of the die between the rows, with its backward
+recursion to its east. Engine 1's backward recursion lies in the north-east corner, above its
+posterior in the south-east.

@@ -1,21 +1,23 @@
 Releases
 ========
 
-Release 1.2 of Childers-SDM is built from commit 7d7c111 of the ``main`` branch (``sdm``'s layout is the same from 5ac9373 on, and 4dad5cd records both designs' rows). It holds the same two designs
-of the flat hard macro ``sdm`` on ASAP7 at 1.125 GHz as release 1.1, each with two engines and ten
-fakeregfile_128x64 SRAMs, in the same outlines, with the same ports, pin map, clock, modes and
-constraints, and with less logic power:
+Release 1.2 of Childers-SDM is commit 51da456 of the ``main`` branch, on which both designs passed
+the release bars; later commits add only notes. Both layouts were built at 5655e36, 2c01240
+recorded both designs' rows and 51da456 committed them, and the commits after 5655e36 change no
+input of the layouts. It holds the same two designs of the flat hard macro ``sdm`` on ASAP7 at
+1.125 GHz as release 1.1, each with two engines and ten fakeregfile_128x64 SRAMs, in the same
+outlines, with the same ports, pin map, clock, modes and constraints, and with less logic power:
 
-* ``sdm``, in release 1.0's frozen outline of 205.956 × 139.320 µm, 49.96 mW of logic power on the
+* ``sdm``, in release 1.0's frozen outline of 205.956 × 139.320 µm, 49.17 mW of logic power on the
   workload against 58.6 mW in release 1.1;
-* ``sdm_compact``, the compact derivative in a die of 189.648 × 128.520 µm, 49.51 mW against
+* ``sdm_compact``, the compact derivative in a die of 189.648 × 128.520 µm, 48.59 mW against
   58.2 mW.
 
-The RTL changed for power (change gates, delay rings, one copy of each register), so both layouts
-and their timing views are new and replace those of release 1.1. Both were built from a fresh
-clone with an empty build folder (``runs/16-release.rst``). Their recorded sign-off runs passed every
-check but the logic power goals, which ``signoff/pending`` lists, so release 1.2 is not signed
-off and the release bars were not run.
+The RTL changed for power (change gates, delay rings, one copy of each register) and the clock
+tree is bounded anew, so both layouts and their timing views are new and replace those of release
+1.1. Both were built from a fresh clone with an empty build folder, and both designs end SIGNOFF
+PASS and pass the release bars (``runs/17-release.rst``). A first build of 1.2 at 7d7c111 missed
+the logic power goals by 0.16 and 0.01 mW and was not released (``runs/16-release.rst``).
 
 .. table:: Releases
 
@@ -24,7 +26,7 @@ off and the release bars were not run.
    ======== ======== ================================================================
    1.0      630a855  ``sdm``
    1.1      b913e30  ``sdm`` (the layout of 1.0) and ``sdm_compact``
-   1.2      7d7c111  ``sdm`` and ``sdm_compact``, new RTL, same outlines; not signed
+   1.2      51da456  ``sdm`` and ``sdm_compact``, new RTL, same outlines
    ======== ======== ================================================================
 
 Contents
@@ -59,13 +61,13 @@ checks them, and they are equal from build to build at the same thread count.
 Sign-off
 --------
 
-For each design of release 1.2 the layout was built by ``make signoff`` and judged by
-``signoff run signoff/NAME.toml -j 4 --record`` and ``make -k checks``. Both sign-off runs ended
-SIGNOFF FAIL with 28 checks passed and only the logic power goal failed (49.96 mW against 49.8,
-49.51 mW against 49.5), and every project check passed. With the goals listed in
-``signoff/pending`` the verdict is open, and ``--release`` was not run. The figures are in the
-README's targets table and in ``runs/signoff.csv``, one set of rows for each design. Release 1.1
-was signed off with 29 and 30 checks passed (``runs/14-release.rst``).
+For each design of release 1.2 the layout was built by ``make layout handoff`` in a fresh clone
+(the layout steps of ``make signoff``) and judged by ``signoff run signoff/NAME.toml -j 8 --record``
+and ``make -k checks``, then by ``signoff run signoff/NAME.toml -j 8 --release``. Every sign-off run
+ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record not
+applicable, the record only compared in the release runs), and every project check passed. The
+figures are in the README's targets table and in ``runs/signoff.csv``, one set of rows for each
+design. Release 1.1 was signed off with 29 and 30 checks passed (``runs/14-release.rst``).
 
 Tools
 -----
@@ -87,7 +89,7 @@ checkout, and run::
     signoff run signoff/sdm.toml --release
     signoff run signoff/sdm_compact.toml --release
 
-The run times are in ``runs/16-release.rst``, and together the commands rebuild every result from
+The run times are in ``runs/17-release.rst``, and together the commands rebuild every result from
 the committed files. To rebuild an earlier release, check out its commit (630a855 for 1.0,
 b913e30 for 1.1) in a clone of its own, link its ``build/`` to an empty folder and run the same
 commands there; release 1.0 has no ``DESIGN=sdm_compact``. Use the default of eight threads: the layout repeats exactly at a fixed
