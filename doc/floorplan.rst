@@ -59,10 +59,10 @@ Every macro's west edge lies on an M5 track, which the router needs to reach the
 .. figure:: floorplan.png
    :alt: Placed cells of the final layout, coloured by unit
 
-   Placed cells of release 1.2's final layout (run 17) with the routing hidden. Engine 0 is drawn in the full colour
-   of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers only, so every
-   other cell takes the unit of the nearest register that it feeds. You can redraw the picture
-   from the final DEF with ``make floorplan-picture``.
+   Placed cells of release 1.2's final layout (run 17) with the routing hidden. Engine 0 is drawn in
+   the full colour of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers
+   only, so every other cell takes the unit of the nearest register that it feeds. You can redraw
+   the picture from the final DEF with ``make floorplan-picture``.
 
 The hatched pin channels lie west of each macro. Both forward recursions fill the west end of
 their halves around the input strip, and the posterior of engine 1 takes the centre of the die
@@ -378,8 +378,8 @@ that feeds it, one of them in the centre of the die.
    :alt: Placed cells of the derivative's final layout, coloured by unit
 
    Placed cells of the derivative's final layout of release 1.2 (run 17), drawn as
-   ``doc/floorplan.png`` is drawn (``make floorplan-picture DESIGN=sdm_compact``). The seeded trial is drawn in
-   ``runs/11-seeded-placement.png``.
+   ``doc/floorplan.png`` is drawn (``make floorplan-picture DESIGN=sdm_compact``). The seeded trial
+   is drawn in ``runs/11-seeded-placement.png``.
 
 In the free placement engine 0's forward recursion fills the north-west and engine 1's the
 south-west. Engine 0's posterior takes the centre of the die between the rows, with its backward

@@ -63,9 +63,10 @@ Sign-off
 
 For each design of release 1.2 the layout was built by ``make layout handoff`` in a fresh clone
 (the layout steps of ``make signoff``) and judged by ``signoff run signoff/NAME.toml -j 8 --record``
-and ``make -k checks``, then by ``signoff run signoff/NAME.toml -j 8 --release``. Every sign-off run
+and ``make -k checks``, then by ``signoff run signoff/NAME.toml -j 8 --release``. The recorded runs
 ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record not
-applicable, the record only compared in the release runs), and every project check passed. The
+applicable), the release runs with 30 (the record check compared 23 figures with the recorded
+rows), and every project check passed. The
 figures are in the README's targets table and in ``runs/signoff.csv``, one set of rows for each
 design. Release 1.1 was signed off with 29 and 30 checks passed (``runs/14-release.rst``).
 
