@@ -134,15 +134,16 @@ Port registers
 
 The derivative's port registers now lie within 12.6 ps of the mean arrival (22.2 ps in run 16).
 ``sdm``'s lie within 26.7 ps, inside the specification's 30 ps and sign-off's 44.4 ps but over the
-25 ps that this release aims at (8.2 ps in run 16). The late ones hang on one leaf at the west
-edge, ``clkbuf_leaf_85_clk``, which clocks 17 registers, 14 of them bits of the input register
-``u_input.port_llr``. The clock stage's port-leaf
-step found that leaf's port registers +20.6 ps off the mean on average, fed it from the point of
-the tree that its estimate put nearest the target, measured +24.1 ps there and took the move back
-(``build/sdm/logs/clock.log``); after repair and routing the worst of them reads +26.7 ps. The
-step measures only whole leaves, so a fix is a leaf of their own for these registers, or a tap
-chosen by measured rather than estimated arrival. Either changes the layout, so it waits for the
-next layout change, and the 25 ps aim is listed as open for ``sdm``.
+25 ps that this release aims at (8.2 ps in run 16). The late ones hang on one leaf at the west edge,
+``clkbuf_leaf_85_clk``, which clocks 17 registers, 14 of them bits of the input register
+``u_input.port_llr``. The clock stage's port-leaf step found that leaf's port registers +20.6 ps off
+the mean on average, fed it from the point of the tree that its estimate put nearest the target,
+measured +24.1 ps there and took the move back (``build/sdm/logs/clock.log``); after repair and
+routing the worst of them reads +26.7 ps. The step measures only whole leaves, so a fix is a leaf of
+their own for these registers, or a tap chosen by measured rather than estimated arrival. Either
+changes the layout, so it waits for the next layout change, and the 25 ps aim is listed as open for
+``sdm``, in the README and as the project's own row ``port-registers-sdm`` of ``signoff/pending``.
+That row was added after the release runs, which ran with an empty list.
 
 Static drop at shifted bumps
 ----------------------------
