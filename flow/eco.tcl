@@ -104,23 +104,6 @@ proc route_changes {before masters round} {
     -top_routing_layer [lindex [split $::route(signal_layers) -] 1]
 }
 
-# Recover power on extracted parasitics
-# Cells on paths with slack beyond the margin are downsized or moved to a slower threshold, which
-# lowers their internal and leakage power. The repair rounds below mend what routing the changed
-# nets costs.
-if {$eco(recover_power) > 0} {
-  save_stage 8_eco
-  step "extract for power recovery"
-  read_extraction $spef
-  set before [net_signatures]
-  set masters [cell_masters]
-
-  step "power recovery"
-  global_route -start_incremental
-  repair_timing -recover_power $eco(recover_power) -setup_margin $eco(recover_margin)
-  route_changes $before $masters "power recovery"
-}
-
 # Repair on the routed design until sign-off's faults are gone
 # The database is saved ahead of each extraction, which drops the router's patches.
 for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {

@@ -143,9 +143,5 @@ set eco(rounds) 3
 set eco(setup_margin) 2
 set eco(hold_margin) 2
 
-# Power recovery on the routed design, down to the margin of setup slack at the slow corner
-set eco(recover_power) 100
-set eco(recover_margin) 10
-
 # Fill, in every flavour so that each gap matches the implant of its neighbours
 set finish(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
