@@ -17,7 +17,7 @@ endef
 
 # Four-state reset runs of the RTL
 RESET_DIR = $(BUILD_DIR)/sim-reset
-RESET_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/sdm_reset_tb.sv
+RESET_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/sdm_reset_tb.sv tb/sdm_change_gate_reset_check.sv
 RESET_ARGS ?=
 RESET_SIM = $(SIM) sim --threads $(THREADS) --seed $(SIM_SEED) --top sdm_reset_tb $(RESET_SOURCES) $(RESET_ARGS)
 

@@ -45,6 +45,7 @@ proc strip_ports {source target ports} {
     if {$taps} {
         puts "equiv: $taps tap, filler and decap cells left out of [file tail $source]"
     }
+    set text [strip_spares $text $source]
     foreach port $ports {
         set count [regsub -line "^(\\s*)output(\\s+(?:\\\[\[^\\\]\]*\\\]\\s*)?)$port\\s*;" $text "\\1wire\\2$port;" text]
         if {$count != 1} {
@@ -52,6 +53,31 @@ proc strip_ports {source target ports} {
         }
     }
     write_text $target $text
+}
+
+# Leave out the spare cells, after checking that none of their outputs reaches a functional cell
+# A spare whose outputs drive nothing but other spares cannot change an output or a register, so
+# the proof holds without it. Its inputs are tied or on the clock and add no logic.
+proc strip_spares {text source} {
+    set pattern {^\s*\w+\s+\\?spare_\S+\s*\([^;]*\)\s*;}
+    set blocks [regexp -all -inline -lineanchor -- $pattern $text]
+    if {![llength $blocks]} {
+        return $text
+    }
+    set outputs {}
+    foreach block $blocks {
+        foreach {whole pin net} [regexp -all -inline {\.(Y|QN|Q|H|L|CON|SN)\(\s*([^\s()]+)\s*\)} $block] {
+            dict set outputs $net [lindex $block 1]
+        }
+    }
+    set count [regsub -all -lineanchor -- $pattern $text "" text]
+    foreach {whole net} [regexp -all -inline {\.\w+\(\s*([^\s()]+)\s*\)} $text] {
+        if {[dict exists $outputs $net]} {
+            fail "spare [dict get $outputs $net] of $source drives $net, which a functional cell reads"
+        }
+    }
+    puts "equiv: $count spare cells left out of [file tail $source], none of whose outputs reaches a functional cell"
+    return $text
 }
 
 # List the flip-flop instances of a netlist, without the escape of their names
