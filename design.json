@@ -50,7 +50,8 @@
       "+test=reset",
       "+test=random_1",
       "+test=random_2",
-      "+test=random_3"
+      "+test=random_3",
+      "+test=single_source"
     ]
   },
   "spec": "doc/specification.rst",

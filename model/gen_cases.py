@@ -7,7 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
-from sdm_model import LABELS, LATENCY, PAIR_WORDS, STEPS, Config, pack_llr, simulate
+from sdm_model import LABELS, LATENCY, PAIR_WORDS, STATES, STEPS, Config, pack_llr, simulate
 
 GENERATOR = "model/gen_cases.py"
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -475,6 +475,41 @@ def reset():
     return stream
 
 
+def single_source_steps(config, state, branch):
+    """Steps after which a forward state is reachable through one branch alone."""
+    energy = config.energies
+    valid = [s == 0 for s in range(STATES)]
+    steps = []
+    for step in range(STEPS):
+        sources = [state >= e and valid[state - e] for e in energy]
+        if sources == [j == branch for j in range(4)]:
+            steps.append(step + 1)
+        valid = [s <= config.bound and any(s >= e and valid[s - e] for e in energy)
+                 for s in range(STATES)]
+    return steps
+
+
+def single_source():
+    stream = Stream("single_source", 6, "state 28 reached through the E3 branch alone, on both "
+                    "lanes")
+    start(stream)
+
+    # Send four amplitudes of energy 7 first, so that the best path passes state 28 at step 4
+    # With E = (1, 3, 7) no other branch reaches state 28 at that step. A forward unit that drops
+    # the E3 branch from the state's validity changes 56 of the 64 output words on its lane.
+    config = Config(1, 3, 7, 31, 8)
+    steps = single_source_steps(config, 28, 3)
+    if 4 not in steps:
+        sys.exit(f"single_source: state 28 is not reached through E3 alone at step 4 ({steps})")
+    amplitudes = [3] * 4 + [0] * (STEPS - 4)
+    pointing = pointing_block(amplitudes, 4)
+    noisy = channel_block(stream.rng, amplitudes, 12.0, 4.0)
+    stream.configure(config)
+    stream.pair(words=interleave([[pointing, noisy], [pointing, noisy]]))
+    stream.idle(LATENCY + 4)
+    return stream
+
+
 def random_traffic(index):
     stream = Stream(f"random_{index}", 10 + index, "random mixed traffic with gaps, errors, "
                "packets and strobes")
@@ -532,6 +567,7 @@ CASES = {
     "random_1": lambda: random_traffic(1),
     "random_2": lambda: random_traffic(2),
     "random_3": lambda: random_traffic(3),
+    "single_source": single_source,
 }
 
 
