@@ -135,10 +135,10 @@ the power figures.
                  copy that differs from the compared one would    reset, so the reset always loads every copy;     unit's set at every bank edge, seen to fail
                  never load again (state 12 shifting by 5 in      the reset is required after scan as after        with one copy left unloaded; four-state
                  every pair)                                      power-up                                         reset simulation from a random start
-   P2   serious  four-state netlist simulation: a group loaded    the reset clears the read's validity vectors and four-state reset simulation of the RTL; no
-                 with X during the reset compares X against a     the schedule's backward and posterior sets, so   four-state simulation of the netlist with
-                 known next value, the gated clock goes to X and  every compare has known operands from the reset  traffic is run (listed as open)
-                 the kit's flop model keeps X for good            on
+   P2   serious  four-state netlist simulation: a group loaded    the reset clears the read's validity vectors and four-state reset simulation of the RTL;
+                 with X during the reset compares X against a     the schedule's backward and posterior sets, so   ``make sim-xprop`` on release 1.2's routed
+                 known next value, the gated clock goes to X and  every compare has known operands from the reset  netlists: these groups are known from edge 3
+                 the kit's flop model keeps X for good            on                                               and no gate enable is unknown from edge 7
    P3   minor    "the same value as with a free-running clock"    stated against the bank gates alone              specification, section "Change gates"
                  is false in a gap, where the bank gate holds
    P4   minor    the plan put the change gate both below and      the gate takes the free-running clock beside its ``scripts/clock_report.tcl`` lists each
@@ -178,12 +178,13 @@ given change gates after that, and a third reader worked the change through on t
    ==== ======== ================================================ ================================================ ===========================================
    id   severity failing case                                     fix                                              covered by
    ==== ======== ================================================ ================================================ ===========================================
-   S1   serious  four-state netlist simulation: the input's pair  the reset loads the active set into the pair     four-state reset simulation of the RTL; no
-                 set, its copy and the schedule's forward set     set and its copy and clears all three schedule   four-state simulation of the netlist with
-                 reload their own X during the reset, so their    sets                                             traffic is run (listed as open)
-                 gates' enables stay X after it
-   S2   serious  after a minimum reset the third registered tree  the reset clears every tree validity register    as S1
-                 level still holds X at the first posterior edge
+   S1   serious  four-state netlist simulation: the input's pair  the reset loads the active set into the pair     four-state reset simulation of the RTL;
+                 set, its copy and the schedule's forward set     set and its copy and clears all three schedule   ``make sim-xprop`` on release 1.2's routed
+                 reload their own X during the reset, so their    sets                                             netlists: the pair set and its copies are
+                 gates' enables stay X after it                                                                    known from edge 4, the schedule's sets from
+                                                                                                                   edge 3, and their gates' enables from edge 2
+   S2   serious  after a minimum reset the third registered tree  the reset clears every tree validity register    as S1; every tree validity register is known
+                 level still holds X at the first posterior edge                                                   from edge 3 in the same runs
    S3   minor    the plan placed every group beside its bank,     the enable rule of the groups outside a bank is  ``scripts/clock_report.tcl`` lists these
                  but the schedule's and input's sets have none    stated; they sit beside the free-running         groups beside the free-running registers
                                                                   registers

@@ -28,6 +28,8 @@ Bench runs
    reset          a reset in mid-traffic with a pair at r + 4, a reset of exactly three
                   edges, and a reset with the clock stopped (R2, R4, C2)
    random_1 to 3  random mixed traffic with gaps, errors, packets and strobes
+   single_source  one pair under E = (1, 3, 7) and bound 31 whose best path passes state 28
+                  at step 4, where only the E3 branch reaches that state, on both lanes
    ============== ======================================================================
 
 Every run that carries pairs prints ``latency_min_cycles`` and ``latency_max_cycles``, measured
@@ -59,11 +61,11 @@ Other simulations
 
 ``make sim-reset`` runs ``tb/sdm_reset_tb.sv`` in the four-state simulator, from X, from a late
 reset and from a random start, and checks that no control output is unknown from the cycle the
-reset acts. ``make sim-scan`` writes the netlist of the routed layout, traces the eight scan chains
-and shifts a pattern through every chain, then captures once and shifts the result out.
-``make sim-gates`` runs the eight bench runs with the clock-gate check bound in. The model
-checks itself with ``python3 model/check_model.py`` (hand-worked blocks and an exhaustive max-log
-on short blocks).
+reset acts. The change-gate reset check is bound into these runs. ``make sim-scan`` writes the
+netlist of the routed layout, traces the eight scan chains and shifts a pattern through every
+chain, then captures once and shifts the result out. ``make sim-gates`` runs every bench run with
+the clock-gate window check and the clock-gate enable check bound in. The model checks itself with
+``python3 model/check_model.py`` (hand-worked blocks and an exhaustive max-log on short blocks).
 
 The change gates of release 1.2 clock a register group only when its next value differs from
 the one that it holds, so the bench runs see the same values as with the bank gates alone. The
@@ -71,8 +73,29 @@ forward, backward and posterior units assert at every bank edge after the reset 
 the set equals the unit's own (``make sim`` and sign-off's bench). With one per-state copy left
 unloaded, in the forward unit at state 12 and in the backward unit at state 7, the workload run
 failed with 194 and 62 assertion errors. The delay rings give a shift register's output from one
-ring length after the reset, which covers every word with ``out_valid`` high. The clock-gate check
-probes only the bank and configuration gates, not the change gates or the ring entries.
+ring length after the reset, which covers every word with ``out_valid`` high.
+
+The clock-gate window check (``tb/sdm_gate_check.sv``) probes only the bank and configuration
+gates. Two more checks are bound to modules of the design, so they attach to every instance. The
+clock-gate enable check (``tb/sdm_gate_enable_check.sv``) watches all 76 instances of
+``sdm_clock_gate`` in the runs of ``make sim-gates``, the change gates' and delay rings' gates
+among them. It fails when a gate's output
+
+* pulses at an edge where its enable and test enable were both low,
+* stays still at an edge where either was high,
+* is unknown in the high phase of an edge whose enable is known.
+
+It also fails when a gate's test enable differs from the bench's ``scan_en``, and when an enable
+is unknown after it was first known or still unknown at edge 100.
+
+The change-gate reset check (``tb/sdm_change_gate_reset_check.sv``) watches all 21 instances of
+``sdm_change_gate`` in the runs of ``make sim-reset``. It fails when a gate passes no clean pulse
+at an edge of the internal reset, when its group is unknown at the first edge after a reset, and
+when its enable is unknown at any edge after the first reset. It takes the internal reset from the
+macro by name (``dut.rst``), not from the gate's port, so a gate cut off from the reset fails as
+well. Note that in the four-state simulator an unknown gated clock counts as a rising edge and
+loads the group, so a gate whose enable has lost the reset still leaves its group known after the
+reset. Only the missing pulse shows such a fault.
 
 Equivalence
 -----------
@@ -85,6 +108,64 @@ synthesizes its folder again when the RTL has changed since the layout, and a pl
 older RTL then ends undecided. Sign-off's own equiv and rtl checks judge
 the routed netlist.
 
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and runs
+the bench on each. Run 17 of release 1.2 counted 27 of the 30 and 20 of the 20 on both designs.
+Each of its three survivors now has a test, and a fault in ``tests/faults/`` that plants exactly
+that mutant in a copy of the RTL.
+
+.. table:: Survivors of run 17
+
+   ======== ====================================== ========================= ========================
+   survivor mutant                                 test                      fault
+   ======== ====================================== ========================= ========================
+   10       the internal reset left out of the     change-gate reset check   set_gate_reset_lost
+            enable of engine 1's backward set gate (``make sim-reset``)
+            (``reset | changed``)
+   11       the test enable inverted at pin SE of  clock-gate enable check   valid_gate_scan_inverted
+            engine 0's forward validity gate,      (``make sim-gates``)
+            which then passes every edge
+   21       candidate 3 left out of the            bench run                 forward_branch_dropped
+            reachability of state 28 in engine     ``single_source``
+            1's forward unit
+   ======== ====================================== ========================= ========================
+
+Without its new test each fault passes: ``make sim-reset`` passes its three runs with
+``set_gate_reset_lost``, the nine bench runs with the window check alone pass with
+``valid_gate_scan_inverted``, and the eight older bench runs pass with ``forward_branch_dropped``.
+With the new tests all three fail, as the table below shows, and the clean RTL passes.
+
+.. table:: Faults against the new tests
+
+   ============================ ================================================================
+   fault                        first failure
+   ============================ ================================================================
+   set_gate_reset_lost          run ``x_start``: gated clock unknown while the reset acts at edges
+                                2 and 3, then no load while the reset acts from edge 4. The
+                                two-state run ``random_start`` fails too, with no load at edge 2.
+   valid_gate_scan_inverted     run ``workload``: gated clock ran with its enable low at edge 7
+   forward_branch_dropped       run ``single_source``: over 12 mismatches on lane 1 from cycle
+                                100, lane 0 unchanged
+   ============================ ================================================================
+
+Lane 1 of each input word (bits 41 to 21) feeds engine 1, which runs the lane's blocks A and B
+interleaved. Under E = (1, 3, 7) and bound 31, state 28 can be reached in four steps only as
+7 + 7 + 7 + 7, so at step 4 its sole source is state 21 through the E3 branch. Every block of the
+``single_source`` pair starts with four amplitudes of index 3 and then sends index 0, so the best
+path passes state 28 at step 4. ``model/gen_cases.py`` checks the trellis property when it writes
+the case and stops if it does not hold. The reference model with that branch left out of state 28's
+validity changes 56 of the 64 output words on each lane. The older cases reach such a state too
+(the table (5, 6, 7) of ``extremes`` does at step 4), but in none of them does the path through it
+decide an LLR. The run adds 168 cycles.
+
+With the new run, ``signoff run signoff/sdm.toml --only mutants`` catches 28 of the 30 mutants
+over all modules (one more proved equivalent and one set aside) and 20 of the 20 in control
+logic. Survivors 10 and 11 stay in its count, because the checks that catch them probe inside the
+design and run beside its bench, which must not reach inside the design. The enable check about
+doubles the time of ``make sim-gates`` (26 s against 13 s on three threads).
+
 Known gaps
 ----------
 
@@ -94,13 +175,10 @@ Known gaps
   simulation, not on a proof. The clock-gate check (``tb/sdm_gate_check.sv``) kills it. The
   check is bound into the testbench, probes the seven gated clocks and fails when a gate runs or
   stays still against the windows in the specification's section on clock gates. Run it with
-  ``make sim-gates``, which ``make signoff`` runs too. It passes all eight runs on the RTL, and on
+  ``make sim-gates``, which ``make signoff`` runs too. It passes every run on the RTL, and on
   the mutant every run fails at edge 7, the first idle edge after the reset. Sign-off's faults
-  check plants the mutant (``tests/faults/backward_gate_stuck.patch``) and sees it caught. Sign-off
-  still counts the mutant as a survivor, because its bench must not reach inside the design and
-  its mutant runs use a flattened netlist. ``signoff run signoff/sdm.toml --only bench,mutants``
-  catches 29 of the 30 mutants over all modules (one more proved equivalent and one set aside)
-  and 20 of the 20 in control logic.
+  check plants the mutant (``tests/faults/backward_gate_stuck.patch``) and sees it caught. The
+  draw of release 1.2 no longer holds this mutant.
 * The case in which ``rst_n`` falls within a setup time of an edge is not simulated, because all
   simulations here are zero-delay.
 * The scan capture check compares the shifted-out state with the captured one, not with the RTL's
@@ -111,3 +189,69 @@ Known gaps
   that feed it have been loaded, and the specification states that no output depends on an
   unreset register before it is written. This rests on that argument, not on a proof: proofs that
   start from any power-up state and apply the reset did not decide.
+
+Four-state run of the routed netlist
+------------------------------------
+
+``make sim-xprop`` runs the bench's ``workload``, ``reset`` and ``errors`` cases on the routed
+netlist (``$(BUILD_DIR)/sdm.v``, written by the finish stage) in the four-state simulator. The
+run is zero-delay (``-nospecify``, no SDF), because timing is signed off by static timing
+analysis and the spread of unknown values is a property of the logic. The cells are the kit's
+models, with the clock gate and the synchronizer flop from ``models/asap7_cells.sv`` and a 10 ps
+clock-to-Q on the flops, as in ``make sim-scan``. Every register and every register-file word is
+unknown at power-up, and the run checks that before the first edge. Each case holds ``rst_n`` low
+for three edges, the minimum, so the internal reset acts from edge 2 to edge 6.
+
+``scripts/xprop_points.py`` reads the netlist and writes the watch points as hierarchical
+references, found by cell type. Fill, tap and ``spare_*`` cells are left out. The watch
+(``tb/sdm_xprop_check.sv``) is bound into the bench, whose own comparison with the model still
+decides ``BENCH PASS``, and fails the run on any of these unknown values:
+
+.. table:: Watched pins
+
+   ========================================== ======== =========================================
+   pins                                       count    checked
+   ========================================== ======== =========================================
+   ``out_valid``, ``out_first``, ``out_err``, 46 bits  every edge from the third after ``rst_n``
+   ``out_cfg_err`` and ``out_llr``                     is seen low
+   ``scan_out``                               8 bits   every edge after the internal reset
+   ``ENA`` and ``SE`` of every clock gate     76 gates the gate's rising clock after the reset
+   ``ren_in`` and ``wen_in``, ``raddr_in``    10 files the file's rising clock after the reset
+   when reading, ``waddr_in`` and
+   ``wmask_in`` when writing
+   ========================================== ======== =========================================
+
+Each case then runs on the RTL with the same watch, and ``scripts/xprop_compare.py`` lists every
+watch point, register-file input and register (14,192 bits) that the netlist has unknown where
+the RTL has a value, from power-up to 16 edges after the reset. The run fails if one of them is
+still unknown after the reset.
+
+.. table:: Runs on release 1.2's layouts
+
+   ============ ========== ============== ===========================================================
+   design       case       netlist run    result
+   ============ ========== ============== ===========================================================
+   sdm          workload   22 s           passes, 2,657 edges checked from edge 7
+   sdm          reset      18 s           passes, 1,189 edges, through five more resets
+   sdm          errors     14 s           passes, 1,435 edges
+   sdm_compact  workload   28 s           fails: ``scan_out[0]`` unknown to edge 94, ``scan_out[2]``
+                                          to edge 83
+   sdm_compact  reset      22 s           fails the same way
+   sdm_compact  errors     24 s           fails the same way
+   ============ ========== ============== ===========================================================
+
+A whole run, with the RTL runs and the comparisons, takes 75 to 100 s a design on three threads.
+Before the reset ends, the netlist is unknown where the RTL has a value only in the input stage's
+sign registers, the posterior's delay lines, the engines' LLR words and the LLR register files'
+write data (at edges 4 and 5, with ``wen_in`` low), all within the reset, and in ``scan_out``. The
+register-file enables and addresses are unknown in both up to edge 2 and known from edge 3. No
+clock-gate enable, register-file control pin or functional output is unknown after the reset in
+either design.
+
+In ``sdm_compact`` scan chains 0 and 2 end in delay-ring entries of engine 1, which no reset
+loads, so ``scan_out`` stays unknown until the first pair has written them. No functional output
+depends on them, but the check fails there, and it stays failing until the chains end on reset
+registers or the port rule is changed. The run covers three cases of the bench only, watches no
+write data, and does not simulate a fall of ``rst_n`` within a setup time of an edge. Its fault
+(``tests/faults/xprop_unloaded_copy.py``) ties the reset input of engine 0's forward set gate to
+its inactive value in the netlist, and every case then fails at the first forward window.

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+# Four-state watch points of a layout netlist
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import PHYSICAL, Netlist, TraceError, cell_models  # noqa: E402
+
+CLOCK_GATE = re.compile(r"^ICG")
+STATE = re.compile(r"^(SDF|DFF|DHL|DLL|DLH|SDL)")
+MACRO = "fakeregfile_128x64"
+MACRO_WORDS = 128
+SPARE = "spare_"
+BENCH_DUT = "sdm_tb.dut"
+GATE_PINS = ("CLK", "ENA", "SE")
+# Input pins of a register file in the order of the dump, lowest bit first
+MACRO_INPUTS = (("ren_in", 1), ("wen_in", 1), ("raddr_in", 7), ("waddr_in", 7), ("wmask_in", 64),
+                ("wdata_in", 64))
+MACRO_INPUT_BITS = sum(width for _, width in MACRO_INPUTS)
+
+# The register name of synthesis ends in a cell tag ($_DFF_P_, $_SDFF_PP0_) and a copy adds
+# _clone_N to that of its source.
+REGISTER_NAME = re.compile(r"^(?P<source>[^$]+)\$_(?:[A-Z0-9]+_)+(?P<copy>_clone_\d+)?$")
+LAST_INDEX = re.compile(r"^(?P<path>.*\S)\[(?P<bit>\d+)\]$")
+
+
+class PointError(Exception):
+    pass
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def gate_path(name, pin=None):
+    """Reference to an instance of the flat netlist, escaped so that dots stay in the name."""
+    reference = f"{BENCH_DUT}.\\{plain(name)} "
+    return reference + f".{pin}" if pin else reference
+
+
+def rtl_path(name, pin=None):
+    """Reference to the same place in the RTL, where the dots of the flat name are hierarchy."""
+    reference = f"{BENCH_DUT}.{plain(name)}"
+    return reference + f".{pin}" if pin else reference
+
+
+def rtl_registers(registers):
+    """Generate blocks that take each register bit from the RTL.
+
+    Synthesis keeps the indexes of unpacked arrays and numbers the bits of a packed element as
+    one flat vector, so a name's last index is a bit of a multi-dimensional packed word or an
+    element of an array of single bits. The width of the direct select tells the two apart in
+    the simulator, and a packed word is then read by a shift, which counts over every packed
+    dimension alike."""
+    groups = {}
+    direct = []
+    for index, name in enumerate(registers):
+        match = REGISTER_NAME.match(plain(name))
+        if not match:
+            direct.append(f"assign register_bits[{index}] = {rtl_path(name, 'QN')};")
+            continue
+        source = match.group("source")
+        indexed = LAST_INDEX.match(source)
+        if not indexed:
+            direct.append(f"assign register_bits[{index}] = {BENCH_DUT}.{source};")
+            continue
+        groups.setdefault(indexed.group("path"), []).append((index, source, indexed.group("bit")))
+    lines = direct
+    for number, (path, members) in enumerate(groups.items()):
+        probe = f"{BENCH_DUT}.{members[0][1]}"
+        lines.append(f"if ($bits({probe}) == 1) begin : g_shape_{number}")
+        lines += [f"  assign register_bits[{index}] = {BENCH_DUT}.{source};"
+                  for index, source, _ in members]
+        lines.append(f"end else begin : g_shape_{number}")
+        lines += [f"  assign register_bits[{index}] = 1'({BENCH_DUT}.{path} >> {bit});"
+                  for index, _, bit in members]
+        lines.append("end")
+    return lines
+
+
+def string_function(name, values):
+    lines = [f"function automatic string {name}(input int index);", "  case (index)"]
+    lines += [f"    {index}: return \"{value}\";" for index, value in enumerate(values)]
+    lines += ["    default: return \"?\";", "  endcase", "endfunction", ""]
+    return lines
+
+
+def collect(netlist):
+    spares = sorted(name for name in netlist.cells if plain(name).startswith(SPARE))
+    used = {name: cell for name, cell in netlist.cells.items() if name not in spares}
+    gates = sorted(name for name, cell in used.items() if CLOCK_GATE.match(cell))
+    macros = sorted(name for name, cell in used.items() if cell == MACRO)
+    registers = sorted(name for name, cell in used.items()
+                       if STATE.match(cell) and not CLOCK_GATE.match(cell))
+    outputs = [port for port, direction in netlist.ports.items() if direction == "output"]
+    problems = []
+    for name in gates:
+        for pin in GATE_PINS:
+            if pin not in netlist.pins[name]:
+                problems.append(f"clock gate {plain(name)} has no net on {pin}")
+    if not gates:
+        problems.append("no clock gates")
+    if not macros:
+        problems.append(f"no {MACRO} instances")
+    if not outputs:
+        problems.append("no output ports")
+    if problems:
+        raise PointError("; ".join(problems))
+    return gates, macros, registers, outputs, spares
+
+
+def include(netlist_path, gates, macros, registers, outputs, scan_ports, rtl):
+    path = rtl_path if rtl else gate_path
+    reset_mask = "".join("0" if port.split("[")[0] in scan_ports else "1" for port in reversed(outputs))
+    side = "RTL" if rtl else "netlist"
+    lines = [f"// Generated by scripts/xprop_points.py from {netlist_path} for the {side}; do not edit.",
+             f"localparam int GATES = {len(gates)};",
+             f"localparam int MACROS = {len(macros)};",
+             f"localparam int MACRO_WORDS = {MACRO_WORDS};",
+             f"localparam int MACRO_INPUT_BITS = {MACRO_INPUT_BITS};",
+             f"localparam int OUTPUT_BITS = {len(outputs)};",
+             f"localparam int REGISTERS = {len(registers)};",
+             f"localparam logic [OUTPUT_BITS-1:0] RESET_OUTPUTS = {len(outputs)}'b{reset_mask};",
+             "",
+             "wire [GATES-1:0] gate_clock;",
+             "wire [GATES-1:0] gate_enable;",
+             "wire [GATES-1:0] gate_test;",
+             "wire [MACROS-1:0] macro_read_clock;",
+             "wire [MACROS-1:0] macro_write_clock;",
+             "wire [MACROS-1:0] macro_read_enable;",
+             "wire [MACROS-1:0] macro_write_enable;",
+             "wire [6:0] macro_read_address [MACROS];",
+             "wire [6:0] macro_write_address [MACROS];",
+             "wire [63:0] macro_write_mask [MACROS];",
+             "wire [MACROS*MACRO_INPUT_BITS-1:0] macro_inputs;",
+             "wire [OUTPUT_BITS-1:0] output_bits;",
+             "wire [REGISTERS-1:0] register_bits;",
+             ""]
+
+    # Clock-gate pins
+    for index, name in enumerate(gates):
+        lines.append(f"assign gate_clock[{index}] = {path(name, 'CLK')};")
+        lines.append(f"assign gate_enable[{index}] = {path(name, 'ENA')};")
+        lines.append(f"assign gate_test[{index}] = {path(name, 'SE')};")
+    lines.append("")
+
+    # Register file pins
+    for index, name in enumerate(macros):
+        lines.append(f"assign macro_read_clock[{index}] = {path(name, 'rclk')};")
+        lines.append(f"assign macro_write_clock[{index}] = {path(name, 'wclk')};")
+        lines.append(f"assign macro_read_enable[{index}] = {path(name, 'ren_in')};")
+        lines.append(f"assign macro_write_enable[{index}] = {path(name, 'wen_in')};")
+        lines.append(f"assign macro_read_address[{index}] = {path(name, 'raddr_in')};")
+        lines.append(f"assign macro_write_address[{index}] = {path(name, 'waddr_in')};")
+        lines.append(f"assign macro_write_mask[{index}] = {path(name, 'wmask_in')};")
+        pins = ", ".join(path(name, pin) for pin, _ in reversed(MACRO_INPUTS))
+        lines.append(f"assign macro_inputs[{index}*MACRO_INPUT_BITS +: MACRO_INPUT_BITS] = {{{pins}}};")
+    lines.append("")
+
+    # Output ports
+    for index, port in enumerate(outputs):
+        lines.append(f"assign output_bits[{index}] = {BENCH_DUT}.{port};")
+    lines.append("")
+
+    # Registers, each by its own output in the netlist and by the source bit in the RTL
+    if rtl:
+        lines += rtl_registers(registers)
+    else:
+        lines += [f"assign register_bits[{index}] = {gate_path(name, 'QN')};"
+                  for index, name in enumerate(registers)]
+    lines.append("")
+
+    # Unknown words of every register file
+    lines.append("function automatic int unknown_macro_words();")
+    lines.append("  int count = 0;")
+    lines.append("  for (int word = 0; word < MACRO_WORDS; word++) begin")
+    for name in macros:
+        lines.append(f"    count += $isunknown({path(name, 'memory')}[word]);")
+    lines.append("  end")
+    lines.append("  return count;")
+    lines.append("endfunction")
+    lines.append("")
+
+    lines += string_function("gate_name", [plain(name) for name in gates])
+    lines += string_function("macro_name", [plain(name) for name in macros])
+    lines += string_function("output_name", outputs)
+    return "\n".join(lines) + "\n"
+
+
+def point_list(gates, macros, registers, outputs):
+    """Names of the bits that the power-up dump writes, in the order of each line."""
+    lines = ["# Generated by scripts/xprop_points.py; do not edit.",
+             "# group, index and name of each bit of a dump line"]
+    lines += [f"gate {index} {plain(name)}" for index, name in enumerate(gates)]
+    bits = [f"{plain(name)}.{pin}" + (f"[{bit}]" if width > 1 else "")
+            for name in macros for pin, width in MACRO_INPUTS for bit in range(width)]
+    lines += [f"macro {index} {bit}" for index, bit in enumerate(bits)]
+    lines += [f"output {index} {port}" for index, port in enumerate(outputs)]
+    lines += [f"register {index} {plain(name)}" for index, name in enumerate(registers)]
+    return "\n".join(lines) + "\n"
+
+
+def write_netlist(source, target, netlist):
+    """Copy the netlist without fill and tap cells, which have no pins and only slow the build."""
+    kept = []
+    dropped = 0
+    for line in Path(source).read_text().splitlines(keepends=True):
+        words = line.split()
+        if len(words) == 3 and words[2] == "();" and PHYSICAL.match(words[0]):
+            dropped += 1
+            continue
+        kept.append(line)
+    physical = sum(1 for cell in netlist.cells.values() if PHYSICAL.match(cell))
+    if dropped != physical:
+        raise PointError(f"dropped {dropped} of {physical} physical-only cells")
+    Path(target).write_text("".join(kept))
+    return dropped
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the netlist, cell models and watch points "
+                                     "of the four-state run of a layout netlist.")
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--models", nargs="*", default=[],
+                        help="the project's own cell and macro models")
+    parser.add_argument("--scan-ports", nargs="*", default=["scan_out"],
+                        help="outputs that the reset need not drive, checked after it only")
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+                                                       "platforms/asap7/verilog/stdcell"))
+    args = parser.parse_args()
+
+    try:
+        print(f"xprop_points: reading {args.netlist}", flush=True)
+        netlist = Netlist(args.netlist)
+        gates, macros, registers, outputs, spares = collect(netlist)
+        print(f"xprop_points: {len(gates)} clock gates, {len(macros)} register files, "
+              f"{len(outputs)} output bits, {len(registers)} registers, "
+              f"{len(spares)} spare cells simulated but not watched", flush=True)
+        unnamed = [name for name in registers if not REGISTER_NAME.match(plain(name))]
+        print(f"xprop_points: {len(unnamed)} registers without a source name, compared with the RTL "
+              f"by instance: {', '.join(plain(name) for name in unnamed)}", flush=True)
+
+        # Write the netlist, the models and both sides' watch points
+        for side in ("netlist", "rtl"):
+            (args.out / side).mkdir(parents=True, exist_ok=True)
+        dropped = write_netlist(args.netlist, args.out / "netlist.v", netlist)
+        models, count = cell_models(netlist, args.kit, args.models)
+        (args.out / "cells.v").write_text(models)
+        (args.out / "netlist" / "xprop_points.svh").write_text(
+            include(args.netlist, gates, macros, registers, outputs, args.scan_ports, rtl=False))
+        (args.out / "rtl" / "xprop_points.svh").write_text(
+            include(args.netlist, gates, macros, registers, outputs, args.scan_ports, rtl=True))
+        (args.out / "points.txt").write_text(point_list(gates, macros, registers, outputs))
+    except (TraceError, PointError, OSError) as error:
+        print(f"xprop_points: {error}")
+        print("XPROP POINTS FAIL")
+        sys.exit(1)
+    print(f"xprop_points: {dropped} physical-only cells dropped, models of {count} cell types, "
+          f"watch points in {args.out}")
+    print("XPROP POINTS PASS")
+
+
+if __name__ == "__main__":
+    main()
