@@ -59,8 +59,9 @@ Every macro's west edge lies on an M5 track, which the router needs to reach the
 .. figure:: floorplan.png
    :alt: Placed cells of the final layout, coloured by unit
 
-   Placed cells of release 1.2's final layout (run 17) with the routing hidden. Engine 0 is drawn in
-   the full colour of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers
+   Placed cells of the trial layout with spare cells (run 18) with the routing hidden. The short
+   black bars on a 25 µm grid are the spare clusters, those between the SRAMs stand in the pin
+   channels. Engine 0 is drawn in the full colour of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers
    only, so every other cell takes the unit of the nearest register that it feeds. You can redraw
    the picture from the final DEF with ``make floorplan-picture``.
 
@@ -74,6 +75,43 @@ Registers that drive more than 32 loads are cloned after global placement, with 
 by location, before the scan chains are stitched. ``runs/clones.rpt`` lists each register with its
 load count and its slack before cloning and after routing, and ``runs/stage_report.rpt`` gives the
 stage balance of both recursions and the posterior (``make runs-reports``).
+
+Spare cells
+-----------
+
+Clusters of spare cells are placed after global placement and the first repairs, before setup
+repair and legalization, so that the logic settles around them. The step (``flow/spares.tcl``)
+lays a grid of 25 µm over the core and puts one cluster on the nearest pair of rows with a free
+span to each grid point. Fixed cells, the SRAMs with their halos and hard blockages count as taken.
+The soft blockages of the SRAM pin channels do not, so a grid point on an SRAM moves into the
+channel beside it. That gives 40 clusters in ``sdm`` and 35 in the derivative, with every grid
+point served.
+
+A cluster holds 16 gates, a tie-high cell and two scan flops (the mix is in the integration
+guide), with one tie-low cell a row for the inputs. It is sized for a change of about a dozen gates
+and two registers in one unit, which is the size of the fixes that the review findings of earlier
+releases asked for in one place (a compare, a load enable, a register with its mux). Each cluster
+takes 2.61 µm² in two rows about 5 µm long, so the spares add 104.4 µm² (0.8% of the cell area)
+and 840 cells (0.95% of the placed cells) in ``sdm``.
+
+The reach rule is 32 µm of Manhattan distance from a cell's centre to the nearest cluster's box.
+On the grid, open logic lies within 25 µm, and the cells in the SRAM channels and at the core's
+corners set the worst case at 29.7 µm (``sdm``) and 28.3 µm (derivative). A 32 µm route at the
+flow's wire estimate (32 Ω/µm, 0.17 fF/µm) has about 1.0 kΩ and 5.5 fF, or 3 ps of wire delay
+into one gate input, and a reroute through a spare and back costs twice that. That is a tenth of
+the 24 ps of setup slack that the layout keeps.
+
+The spare flops take their clock from a leaf of the tree, so the builder balances them with the
+other registers and a change needs no new clock wire. They are not on a scan chain, and their
+``SE``, ``SI`` and ``D`` are tied low, so the chains and their lengths do not change. The floorplan
+check and the scan trace count them apart (14,190 scan flops on the chains and 80 spare flops off
+them in run 18). The 80 flops cost about 0.09 mW of internal clock power at SS with default
+activity, and the spares' leakage is 7 µW at SS.
+
+``make spare-check`` reads the final database and fails when a spare has moved, changed cell or
+lost its fixed status since placement, when an input is not tied or a flop's clock is not on the
+tree, when an output drives a load, or when a placed cell lies beyond the reach of a cluster that
+holds each kind. It prints the spares by kind and the clusters in each unit's region.
 
 Pins
 ----
@@ -179,10 +217,11 @@ that toggles about 2.2 µW. Release 1.2 lowers the logic power in six ways.
                                                  activity and weighs each cell's switching and
                                                  leakage against its area (1% of power worth 1% of
                                                  area), with its own clock gating off
-   power recovery after routing                  cells on paths with slack are downsized, with the
-                                                 slack held at zero or above at every corner; in
-                                                 both release layouts the repair took every pass
-                                                 back, because each cost slack
+   power recovery after routing        removed   the router's recovery kept only its finishing
+                                                 pass, which sizes cells down until the worst slack
+                                                 sits at its margin, and took the whole pass back
+                                                 when the extra margin that it keeps for rerouted
+                                                 wires failed; it still rerouted about 30 nets
    bounded clock tree                            a skew limit above the builder's reserve and a
                                                  leaf slew of 50 ps: 636 and 588 clock buffers,
                                                  7.03 and 6.69 mW of clock tree against 8.20 and

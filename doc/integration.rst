@@ -333,6 +333,57 @@ and top-level grid comes on top of these figures. The current in
 each via and strap was written by the IR check but not judged, because the kit gives no current
 limits.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The placed layout holds clusters of spare cells for a late change of function that keeps the base
+layers. Each cluster contains the cells below, all in LVT, and sits on a 25 µm grid over the core.
+A grid point that falls on an SRAM moves to the nearest free pair of rows, which is most often the
+pin channel beside the macro, so every SRAM row has spares in its channels. No placed standard cell
+lies further than 32 µm (Manhattan distance to the cluster's box) from a cluster, which
+``make spare-check`` confirms on the final database.
+
+.. table:: Cells of one spare cluster
+
+   ========== ==================== ===== ===========================================
+   kind       cell                 count use
+   ========== ==================== ===== ===========================================
+   inverter   ``INVx2``            2     inversion, select of a multiplexer
+   buffer     ``BUFx2``            2     delay, fan-out
+   nand       ``NAND2x1``          2
+   nor        ``NOR2x1``           2
+   aoi21      ``AOI21x1``          1
+   oai21      ``OAI21x1``          1
+   aoi22      ``AOI22x1``          1
+   oai22      ``OAI22x1``          1
+   xor        ``XOR2x1``           1     compare, parity
+   xnor       ``XNOR2x1``          1
+   mux        ``AO22x1``           2     two-input multiplexer with an inverter on the select,
+                                         because the kit has no multiplexer cell
+   tiehi      ``TIEHIx1``          1     constant one, output open
+   flop       ``SDFHx1``           2     the scan flop of every functional register
+   tielo      ``TIELOx1``          2     ties the inputs of the cluster, one a row
+   ========== ==================== ===== ===========================================
+
+A cluster serves a change of about a dozen gates and two registers in the unit around it. Spare
+instances are named ``spare_NN_KIND_I`` (cluster, kind, index), their tie nets ``spare_NN_low_R``,
+so one pattern (``spare_*``) names them all in a ``[frozen]`` check's ``except`` list or in a
+structure waiver.
+
+Every spare input is tied low through the cluster's own ``TIELOx1``, and every output is open, so no
+functional net carries a spare load. A spare flop has ``D``, ``SE`` and ``SI`` tied low and its
+``CLK`` on a leaf of the clock tree, balanced with the functional registers. A change that uses one
+therefore only rewires its data pins, and its clock arrival is already known. Spare flops are not
+on a scan chain. A change that needs the new register under scan must splice it into a chain in
+metal, which moves the chain's length and the scan patterns.
+
+A metal-only change must keep every instance where it stands: cells, spares, fill, taps and the
+SRAMs. It may lift a spare's input off its tie net, connect it to functional nets and connect its
+output, on any routing layer and via (M1 to M7 for signals). It must not add, remove, move or
+resize a cell, and it must not touch the power grid, the pins or the outline. The spares are
+fixed and are never moved or resized by the flow after placement, which ``make spare-check``
+compares against the record written when they were placed (``spares.tsv`` in the build folder).
+
 Compact derivative
 ------------------
 

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/clone.tcl
+source $flow_dir/spares.tcl
 load_stage 1_floorplan
 
 step "scan flops"
@@ -32,6 +33,10 @@ step "repair design"
 repair_tie_fanout -separation 1.0 $kit(tie_low)
 repair_tie_fanout -separation 1.0 $kit(tie_high)
 repair_design
+
+step "spare cells"
+place_spare_clusters
+write_spare_record $results_dir/spares.tsv
 
 # Repair setup without copying gates
 # A gate copy adds a load to each of its drivers and could take a cloned register over its load

@@ -86,6 +86,18 @@ set clone(exempt_reason) "synchronizer flop"
 set scan(chains) 8
 set scan(column) 3.0
 
+# Spare cells
+# A cluster holds a change of about a dozen gates and two flops. The kit has no two-input
+# multiplexer, so AO22 with an inverter on the select stands in for one.
+set spare(prefix) spare
+set spare(pitch) 25
+set spare(reach) 32
+set spare(tie) TIELOx1
+set spare(clock) clk
+set spare(gates) {inverter INVx2 2 buffer BUFx2 2 nand NAND2x1 2 nor NOR2x1 2 aoi21 AOI21x1 1 oai21 OAI21x1 1}
+set spare(complex) {aoi22 AOI22x1 1 oai22 OAI22x1 1 xor XOR2x1 1 xnor XNOR2x1 1 mux AO22x1 2 tiehi TIEHIx1 1}
+set spare(registers) {flop SDFHx1 2}
+
 # Clock tree
 set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock(root_buffer) BUFx16f_ASAP7_75t_L

@@ -322,14 +322,27 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   }
   lappend lengths $length
 }
+
+# Count the scan flops, with the spare flops apart
+# Spare flops stay off the chains, so that a change that uses one rewires no chain.
 set flops 0
+set spare_flops 0
+set spares_on_chain 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flops
+    if {[string match $spare(prefix)_* [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getName]]} {
+        incr spares_on_chain
+      }
+    } else {
+      incr flops
+    }
   }
 }
 check scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "$scan(chains) chains from scan_in to scan_out, west to east"}]
-check scan_coverage [expr {[dict size $on_chain] == $flops}] "[dict size $on_chain] of $flops scan flops on a chain"
+check scan_coverage [expr {[dict size $on_chain] == $flops && !$spares_on_chain}] \
+  "[dict size $on_chain] of $flops scan flops on a chain, $spares_on_chain of $spare_flops spare flops"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 check scan_balance [expr {[llength $lengths] == $scan(chains) && $spread <= 1}] "lengths $lengths"
 set plain 0

@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 # Units by instance name, first match wins
 UNITS = [
+    ("spare", "spare cells", "#000000", r"^spare_"),
     ("forward", "forward recursion", "#0072b2", r"\.u_(forward|fwd_branch|fwd_gate)\."),
     ("backward", "backward recursion", "#e69f00", r"\.u_(backward|bwd_branch|bwd_gate)\."),
     ("posterior", "posterior", "#009e73", r"\.u_(posterior|post_gate)\."),

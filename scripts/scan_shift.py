@@ -2,6 +2,7 @@
 # Scan chain tracer
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -132,13 +133,17 @@ def trace_chain(netlist, index):
             raise TraceError(f"{name} drives no QN net")
 
 
-def check_enables(netlist):
-    """Every scan flop and clock gate takes scan_en through buffers alone."""
+def check_enables(netlist, spares):
+    """Every scan flop and clock gate takes scan_en through buffers alone, spare flops aside."""
     found = netlist.reach("scan_en", lambda cell, pin: pin == "SE" and (
         SCAN_FLOP.match(cell) or cell.startswith("ICG")))
     reached = {name: parity for name, pin, parity in found if pin == "SE"}
     problems = []
     for name, cell in netlist.cells.items():
+        if name in spares:
+            if name in reached:
+                problems.append(f"spare {name} ({cell}) takes scan_en")
+            continue
         if SCAN_FLOP.match(cell) or cell.startswith("ICG"):
             if name not in reached:
                 problems.append(f"{name} ({cell}) does not take scan_en on SE")
@@ -237,13 +242,15 @@ def run(args):
     errors = []
 
     # Count the state elements
-    scan_flops = netlist.instances(SCAN_FLOP)
+    # Spare flops stay off the chains with their scan pins tied, so they are counted apart.
+    spares = {name for name in netlist.instances(SCAN_FLOP) if fnmatch.fnmatchcase(name, args.spares)}
+    scan_flops = [name for name in netlist.instances(SCAN_FLOP) if name not in spares]
     sync_flops = netlist.instances(SYNC_FLOP)
     others = [name for name in netlist.instances(OTHER_STATE)
               if not SCAN_FLOP.match(netlist.cells[name]) and
               not SYNC_FLOP.match(netlist.cells[name])]
-    print(f"scan_shift: {len(scan_flops)} scan flops, {len(sync_flops)} synchronizer flops, "
-          f"{len(others)} other state elements", flush=True)
+    print(f"scan_shift: {len(scan_flops)} scan flops, {len(spares)} spare flops off the chains, "
+          f"{len(sync_flops)} synchronizer flops, {len(others)} other state elements", flush=True)
     if len(sync_flops) != SYNC_FLOPS:
         errors.append(f"{len(sync_flops)} synchronizer flops, expected {SYNC_FLOPS}")
     for name in others[:10]:
@@ -270,6 +277,8 @@ def run(args):
     members = [name for chain in chains for name, _ in chain]
     if len(members) != len(set(members)):
         errors.append("a flop is on more than one chain")
+    for name in sorted(spares & set(members))[:10]:
+        errors.append(f"spare {name} is on a chain")
     unchained = set(scan_flops) - set(members)
     for name in sorted(unchained)[:10]:
         errors.append(f"{name} is on no chain")
@@ -277,7 +286,7 @@ def run(args):
         errors.append(f"{len(unchained)} scan flops are on no chain")
 
     # Check the shift enables
-    problems, reached = check_enables(netlist)
+    problems, reached = check_enables(netlist, spares)
     print(f"scan_shift: scan_en reaches {reached} SE pins", flush=True)
     errors.extend(problems[:10])
     if len(problems) > 10:
@@ -304,6 +313,7 @@ def main():
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                        "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--spares", default="spare_*", help="name pattern of the spare flops")
     args = parser.parse_args()
     try:
         errors = run(args)

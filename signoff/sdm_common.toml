@@ -131,3 +131,35 @@ says = "COMPARE_VIEWS FAIL: out_valid late_rise at SS"
 needs = ["$build/9_final.odb", "$build/handoff/sdm_SS.spef", "$build/handoff/sdm_TT.spef",
          "$build/handoff/sdm_FF.spef", "$build/handoff/sdm.lef",
          "$build/handoff/sdm.v"]
+
+[[fault]]
+name = "spare_gap"
+build = "make fault-db FAULT=spare_gap THREADS=2 DESIGN=$level"
+command = "make spare-check AS_BUILT=1 THREADS=2 DESIGN=$level"
+says = "um from the nearest inverter"
+needs = ["$build/9_final.odb", "$build/spares.tsv"]
+
+[[fault]]
+name = "set_gate_reset_lost"
+patch = "tests/faults/set_gate_reset_lost.patch"
+command = "make sim-reset THREADS=2 DESIGN=$level"
+says = "no load while the reset acts"
+
+[[fault]]
+name = "valid_gate_scan_inverted"
+patch = "tests/faults/valid_gate_scan_inverted.patch"
+command = "make sim-gates THREADS=2 DESIGN=$level"
+says = "gated clock ran with its enable low"
+
+[[fault]]
+name = "forward_branch_dropped"
+patch = "tests/faults/forward_branch_dropped.patch"
+command = "make sim THREADS=2 DESIGN=$level"
+says = "sim: +test=single_source failed"
+
+[[fault]]
+name = "xprop_unloaded_copy"
+build = "python3 tests/faults/xprop_unloaded_copy.py $build/sdm.v u_engine_0.u_forward.u_set_gate"
+command = "make sim-xprop AS_BUILT=1 THREADS=2 DESIGN=$level"
+says = "u_forward.u_set_gate.u_gate.u_cell has an unknown enable"
+needs = ["$build/sdm.v"]
