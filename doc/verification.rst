@@ -255,3 +255,15 @@ registers or the port rule is changed. The run covers three cases of the bench o
 write data, and does not simulate a fall of ``rst_n`` within a setup time of an edge. Its fault
 (``tests/faults/xprop_unloaded_copy.py``) ties the reset input of engine 0's forward set gate to
 its inactive value in the netlist, and every case then fails at the first forward window.
+
+On the trial layouts of run 18, which hold the spare cells, the results are the same: ``sdm``
+passes all three cases, and ``sdm_compact`` fails on ``scan_out[0]`` and ``scan_out[2]`` alone
+(``runs/18-spares.rst``). The spare cells are simulated with the rest of the netlist but are not
+watched.
+
+The synthesis warning FLOW-064 names one place where the cells give an unknown value that the RTL
+does not have (``g_lane_1.u_engine_1.u_alpha_ram_0.u_macro``) and one source (``u_input.in_pair``),
+and its log does not list the other 11 places and 5 sources. The run watches every register-file
+control pin and every register instead. The named SRAM's enables and addresses are unknown in both
+the RTL and the netlist up to edge 2 and known from edge 3, and no register file's control pin is
+unknown from edge 7 in any case of either design, so the warning is harmless for the runs made.
