@@ -73,9 +73,9 @@ and, for the derivative, ``--only structure,clocks,power,goals``:
    slack        PASS                    not run
    electrical   PASS                    not run
    power        PASS                    PASS
-   clocks       PASS                    RESULT_CLOCKS_COMPACT
+   clocks       PASS                    PASS
    constrained  PASS                    not run
-   goals        logic power met         RESULT_GOALS_COMPACT
+   goals        logic power met         logic power met
    ============ ======================= =======================
 
 The goals check of a partial run fails on every goal whose figure comes from a check that was
