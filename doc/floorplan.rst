@@ -89,8 +89,8 @@ point served.
 
 A cluster holds 16 gates, a tie-high cell and two scan flops (the mix is in the integration
 guide), with one tie-low cell a row for the inputs. It is sized for a change of about a dozen gates
-and two registers in one unit, which is the size of the fixes that the review findings of earlier
-releases asked for in one place (a compare, a load enable, a register with its mux). Each cluster
+and two registers in one unit, such as a new compare with its load enable and one register with
+its multiplexer. The size is a planning figure, not one taken from past changes. Each cluster
 takes 2.61 µm² in two rows about 5 µm long, so the spares add 104.4 µm² (0.8% of the cell area)
 and 840 cells (0.95% of the placed cells) in ``sdm``.
 
