@@ -144,14 +144,23 @@ setup slack ended at 1.3 ps after one repair round (24.4 ps without recovery). N
 saving at held timing, so the step is gone (5519554), and with it the reroute of about 30 nets that
 each call made for nothing.
 
+Sign-off's fault check ran on the ``sdm`` trial layout
+(``signoff run signoff/sdm.toml --only faults``, with ``build/sdm`` linked to the trial folder):
+``PASS faults 18 of 18 items passed, 779 s``. Every clean half passed, the four-state run, the
+spare check and the view comparison among them, and each fault was caught, the new ones
+(``spare_gap``, ``set_gate_reset_lost``, ``valid_gate_scan_inverted``, ``forward_branch_dropped``
+and ``xprop_unloaded_copy``) included. It was not run on the derivative, where the clean
+four-state run fails.
+
 Not run
 -------
 
 No whole sign-off run, no ``--release`` run and no record were made on these layouts, and the
-derivative's equivalence, timing, electrical and constraint checks were not run. The static drop,
-the views, ``make handoff-compare``, the stage and clone reports and ``make sim-gates`` on the
-netlists were not rerun. The mutant check ran on ``sdm`` only (28 of 30 and 20 of 20).
+derivative's equivalence, timing, electrical and constraint checks were not run. The static drop
+was not rerun on either design. The derivative's views, view comparison, stage and clone reports
+were not rerun, and ``sdm``'s ran only as the clean halves of the fault check. The mutant check ran
+on ``sdm`` only (28 of 30 and 20 of 20), and ``make runs-power-report`` was not run.
 
-``.ci/run`` on a clean clone of 991e2a8 with an empty ``HOME`` passed in 846 s
-(``ci: every check passed``), with the layout flows of both designs through placement, the spare
+``.ci/run`` on a clean clone of 991e2a8 with an empty ``HOME`` passed in 846 s, and on b9b16aa in
+799 s (``ci: every check passed``), with the layout flows of both designs through placement, the spare
 step included, the layout proof with the spares set aside and sign-off's early checks.
