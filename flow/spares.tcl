@@ -25,21 +25,16 @@ proc spare_row_split {cells} {
   foreach entry $cells {
     incr total [[spare_master [lindex $entry 1]] getWidth]
   }
+  set tie [[spare_master $::spare(tie)] getWidth]
   set rows {{} {}}
+  set widths [list $tie $tie]
   set width 0
   foreach entry $cells {
     set row [expr {$width < $total / 2 ? 0 : 1}]
+    set cell_width [[spare_master [lindex $entry 1]] getWidth]
     lset rows $row [concat [lindex $rows $row] [list $entry]]
-    incr width [[spare_master [lindex $entry 1]] getWidth]
-  }
-  set tie [spare_master $::spare(tie)]
-  set widths {}
-  foreach row $rows {
-    set width [$tie getWidth]
-    foreach entry $row {
-      incr width [[spare_master [lindex $entry 1]] getWidth]
-    }
-    lappend widths $width
+    lset widths $row [expr {[lindex $widths $row] + $cell_width}]
+    incr width $cell_width
   }
   return [list $rows $widths]
 }
@@ -51,7 +46,7 @@ proc spare_obstacles {} {
   set halo [ord::microns_to_dbu $::floorplan(halo)]
   set boxes {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       continue
     }
     set box [$inst getBBox]
@@ -120,14 +115,6 @@ proc spare_span {levels width x boxes} {
     set gap_start [expr {max($gap_start, $bx1)}]
   }
   return $best
-}
-
-proc spare_connect {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "spares: [$inst getName] has no pin $pin"
-  }
-  $iterm connect $net
 }
 
 # Place the clusters on a grid over the core
