@@ -202,6 +202,22 @@ def kit_modules(kit_dir):
     return modules, primitives
 
 
+def without_physical(path, netlist):
+    """Text of a netlist without its fill and tap cells, which have no pins, and their count."""
+    kept = []
+    dropped = 0
+    for line in Path(path).read_text().splitlines(keepends=True):
+        words = line.split()
+        if len(words) == 3 and words[2] == "();" and PHYSICAL.match(words[0]):
+            dropped += 1
+            continue
+        kept.append(line)
+    physical = sum(1 for cell in netlist.cells.values() if PHYSICAL.match(cell))
+    if dropped != physical:
+        raise TraceError(f"dropped {dropped} of {physical} physical-only cells")
+    return "".join(kept), dropped
+
+
 def cell_models(netlist, kit_dir, project_models):
     """Kit models renamed to the flavours that the netlist uses."""
     defined = set()

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import PHYSICAL, Netlist, TraceError, cell_models  # noqa: E402
+from scan_shift import Netlist, TraceError, cell_models, without_physical  # noqa: E402
 
 CLOCK_GATE = re.compile(r"^ICG")
 STATE = re.compile(r"^(SDF|DFF|DHL|DLL|DLH|SDL)")
@@ -204,23 +204,6 @@ def point_list(gates, macros, registers, outputs):
     return "\n".join(lines) + "\n"
 
 
-def write_netlist(source, target, netlist):
-    """Copy the netlist without fill and tap cells, which have no pins and only slow the build."""
-    kept = []
-    dropped = 0
-    for line in Path(source).read_text().splitlines(keepends=True):
-        words = line.split()
-        if len(words) == 3 and words[2] == "();" and PHYSICAL.match(words[0]):
-            dropped += 1
-            continue
-        kept.append(line)
-    physical = sum(1 for cell in netlist.cells.values() if PHYSICAL.match(cell))
-    if dropped != physical:
-        raise PointError(f"dropped {dropped} of {physical} physical-only cells")
-    Path(target).write_text("".join(kept))
-    return dropped
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write the netlist, cell models and watch points "
                                      "of the four-state run of a layout netlist.")
@@ -248,7 +231,8 @@ def main():
         # Write the netlist, the models and both sides' watch points
         for side in ("netlist", "rtl"):
             (args.out / side).mkdir(parents=True, exist_ok=True)
-        dropped = write_netlist(args.netlist, args.out / "netlist.v", netlist)
+        text, dropped = without_physical(args.netlist, netlist)
+        (args.out / "netlist.v").write_text(text)
         models, count = cell_models(netlist, args.kit, args.models)
         (args.out / "cells.v").write_text(models)
         (args.out / "netlist" / "xprop_points.svh").write_text(

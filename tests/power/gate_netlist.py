@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from scan_shift import PHYSICAL, Netlist, TraceError, cell_models  # noqa: E402
+from scan_shift import Netlist, TraceError, cell_models, without_physical  # noqa: E402
 
 
 def main():
@@ -22,31 +22,18 @@ def main():
     args = parser.parse_args()
 
     print(f"gate_netlist: reading {args.netlist}", flush=True)
+    # Read the netlist and drop its fill and tap cells, which have no pins and only slow the build
     try:
         netlist = Netlist(args.netlist)
         models, count = cell_models(netlist, args.kit, args.models)
+        text, dropped = without_physical(args.netlist, netlist)
     except (TraceError, OSError) as error:
         print(f"gate_netlist: {error}")
         print("GATE NETLIST FAIL")
         sys.exit(1)
 
-    # Drop fill and tap cells, which have no pins and only slow the build
-    kept = []
-    dropped = 0
-    for line in args.netlist.read_text().splitlines(keepends=True):
-        words = line.split()
-        if len(words) == 3 and words[2] == "();" and PHYSICAL.match(words[0]):
-            dropped += 1
-            continue
-        kept.append(line)
-    physical = sum(1 for cell in netlist.cells.values() if PHYSICAL.match(cell))
-    if dropped != physical:
-        print(f"gate_netlist: dropped {dropped} of {physical} physical-only cells")
-        print("GATE NETLIST FAIL")
-        sys.exit(1)
-
     args.out.mkdir(parents=True, exist_ok=True)
-    (args.out / "netlist.v").write_text("".join(kept))
+    (args.out / "netlist.v").write_text(text)
     (args.out / "cells.v").write_text(models)
     print(f"gate_netlist: {len(netlist.cells) - dropped} cells kept, {dropped} physical-only "
           f"cells dropped, models of {count} cell types in {args.out}/cells.v")
