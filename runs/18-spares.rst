@@ -6,7 +6,9 @@ traffic, gives the three surviving mutants of run 17 a test each and takes the p
 of the routed-design stage. It is a trial, not a release: the layouts were built from the working
 tree of 4a1d53f with the spare step and the stage change that 52d5152 and 5519554 commit, in
 ``/var/cache`` folders seeded with release 1.2's synthesized netlists and floorplans (same
-netlist and outline), ``sdm`` at eight threads and the derivative at four. Sign-off ran on parts
+netlist and outline), ``sdm`` at eight threads and the derivative at four. cd3ad8d later tidied
+``flow/spares.tcl``, and the placement stage rerun with it from the same floorplan wrote a
+byte-identical ``4_place.def``. Sign-off ran on parts
 of its checks only, and no ``--release`` run was made.
 
 Spare cells
