@@ -282,10 +282,13 @@ then processed with the old configuration (:doc:`specification`, Configuration).
 Scan
 ----
 
-The macro has eight scan chains of 1,903 flops each, from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge. Every flop except the two reset synchronizer flops is on a chain.
-The scan flop has an inverted output, so a chain may invert. The netlist gives the order of each
-chain.
+The macro has eight scan chains of 1,773 or 1,774 flops each, from ``scan_in[i]`` on the west
+edge to ``scan_out[i]`` on the east edge. Every flop except the two reset synchronizer flops and
+the spare flops is on a chain. The scan flop has an inverted output, so a chain may invert. The
+netlist gives the order of each chain. Each chain ends on the internal reset register or one of
+its copies (``u_sync.rst$_DFF_P_*``), which the reset loads, so every ``scan_out`` bit has a known
+value once the reset has ended, in a four-state run too. In release 1.2 and before, a chain could
+end on any register.
 
 .. table:: Modes
 

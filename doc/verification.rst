@@ -248,18 +248,22 @@ register-file enables and addresses are unknown in both up to edge 2 and known f
 clock-gate enable, register-file control pin or functional output is unknown after the reset in
 either design.
 
-In ``sdm_compact`` scan chains 0 and 2 end in delay-ring entries of engine 1, which no reset
-loads, so ``scan_out`` stays unknown until the first pair has written them. No functional output
-depends on them, but the check fails there, and it stays failing until the chains end on reset
-registers or the port rule is changed. The run covers three cases of the bench only, watches no
-write data, and does not simulate a fall of ``rst_n`` within a setup time of an edge. Its fault
-(``tests/faults/xprop_unloaded_copy.py``) ties the reset input of engine 0's forward set gate to
-its inactive value in the netlist, and every case then fails at the first forward window.
+In release 1.2's ``sdm_compact`` and in run 18's trial layout of it, scan chains 0 and 2 end in
+delay-ring entries of engine 1, which no reset loads, so ``scan_out`` stays unknown until the first
+pair has written them. No functional output depends on them, but the check fails there. Since
+run 19 the stitch step ends each chain on the internal reset register or one of its copies
+(``flow/scan.tcl``, ``scan(end_registers)`` in ``flow/settings.tcl``), and the layouts of both
+designs pass all three cases (trial layouts of the flow of run 19, built at eight and seven
+threads before the release build; the release's own runs are in ``runs/19-release.rst``). The run
+covers three cases of the bench only, watches no write data, and does not simulate a fall of
+``rst_n`` within a setup time of an edge. Its fault (``tests/faults/xprop_unloaded_copy.py``) ties
+the reset input of engine 0's forward set gate to its inactive value in the netlist, and every
+case then fails at the first forward window.
 
-On the trial layouts of run 18, which hold the spare cells, the results are the same: ``sdm``
-passes all three cases, and ``sdm_compact`` fails on ``scan_out[0]`` and ``scan_out[2]`` alone
-(``runs/18-spares.rst``). The spare cells are simulated with the rest of the netlist but are not
-watched.
+On the trial layouts of run 18, which hold the spare cells, the results were those of release 1.2:
+``sdm`` passed all three cases, and ``sdm_compact`` failed on ``scan_out[0]`` and ``scan_out[2]``
+alone (``runs/18-spares.rst``). The spare cells are simulated with the rest of the netlist but are
+not watched.
 
 The synthesis warning FLOW-064 names one place where the cells give an unknown value that the RTL
 does not have (``g_lane_1.u_engine_1.u_alpha_ram_0.u_macro``) and one source (``u_input.in_pair``),

@@ -23,7 +23,7 @@ estimate_parasitics -placement
 set clones [note_clone_slack $clones]
 
 step "scan chains"
-stitch_scan_chains $scan(chains) $scan(column)
+stitch_scan_chains $scan(chains) $scan(column) $scan(end_registers)
 
 step "port buffers"
 estimate_parasitics -placement

@@ -135,11 +135,23 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Stitch the chains by location
 # The flops are cut into equal bands from south to north, one chain a band. Each band is walked
 # west to east in narrow columns, up one column and down the next, to keep the shift wires short.
 # The ports are joined straight to the chain ends and get their buffers with the other ports.
-proc stitch_scan_chains {chains column_um} {
+# Each chain ends on a register that matches one of end_patterns, the one nearest the chain's
+# last flop in the walk, taken from another band if its own has none. A register that no reset
+# loads would leave scan_out unknown after the reset in a four-state run.
+proc stitch_scan_chains {chains column_um end_patterns} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -152,6 +164,7 @@ proc stitch_scan_chains {chains column_um} {
   set count [llength $flops]
   set column [ord::microns_to_dbu $column_um]
   set first 0
+  set walks {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set last [expr {($chain + 1) * $count / $chains}]
     set members {}
@@ -162,11 +175,51 @@ proc stitch_scan_chains {chains column_um} {
     }
     set members [lsort -integer -index 2 $members]
     set members [lsort -integer -index 1 $members]
+    lappend walks [lmap member $members {lindex $member 0}]
     set first $last
+  }
 
+  # Move the nearest end register to the end of each chain
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set walk [lindex $walks $chain]
+    lassign [inst_center [lindex $walk end]] end_x end_y
+    set best {}
+    for {set other 0} {$other < $chains} {incr other} {
+      set other_walk [lindex $walks $other]
+      set index -1
+      foreach inst $other_walk {
+        incr index
+        if {$other < $chain && $index == [llength $other_walk] - 1} {
+          continue
+        }
+        if {![matches_any $end_patterns [$inst getName]]} {
+          continue
+        }
+        lassign [inst_center $inst] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        # A register of the chain's own band comes first
+        set key [list [expr {$other != $chain}] $distance]
+        if {![llength $best] || [lindex $key 0] < [lindex $best 0] || \
+            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+          set best [list {*}$key $other $index]
+        }
+      }
+    }
+    if {![llength $best]} {
+      error "scan: no register matching {$end_patterns} is left to end chain $chain"
+    }
+    lassign $best foreign distance other index
+    set inst [lindex $walks $other $index]
+    lset walks $other [lreplace [lindex $walks $other] $index $index]
+    lset walks $chain [linsert [lindex $walks $chain] end $inst]
+    puts [format "scan: chain %d ends on %s, %.1f um from the walk's end%s" $chain [$inst getName] \
+      [ord::dbu_to_microns $distance] [expr {$foreign ? ", taken from chain $other" : ""}]]
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lindex $walks $chain]
     set previous [port_net "scan_in\[$chain\]"]
-    foreach member $members {
-      set inst [lindex $member 0]
+    foreach inst $members {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {

@@ -85,6 +85,10 @@ set clone(exempt_reason) "synchronizer flop"
 # Scan
 set scan(chains) 8
 set scan(column) 3.0
+# Registers that may end a chain: the internal reset and its clones, which the reset loads, so
+# that scan_out is known once the reset ends (in sdm_compact's run 18 two chains ended on delay
+# ring entries that no reset loads, and the four-state run saw scan_out unknown)
+set scan(end_registers) {u_sync.rst$_DFF_P_ u_sync.rst$_DFF_P__clone_*}
 
 # Spare cells
 # A cluster holds a change of about a dozen gates and two flops. The kit has no two-input
