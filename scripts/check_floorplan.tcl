@@ -233,7 +233,8 @@ check supply_layers [expr {[dict exists $mesh M8] && [dict exists $mesh M9] && [
 # Trace the scan chains
 # A chain walks its band in columns, up one and down the next, so it may step west within a column
 # and by what repair and legalization moved a flop after stitching. A step west of more than three
-# columns breaks the order.
+# columns breaks the order, except the last step: the stitch step takes the chain's end register,
+# which must be one of scan(end_registers), from where it lies.
 proc is_chain_cell {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -281,6 +282,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set worst_step 0.0
   set end ""
   set last ""
+  set west_step 0.0
   while {1} {
     set links [next_link $net]
     if {[llength $links] != 1} {
@@ -298,11 +300,16 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     }
     dict set on_chain [$object getName] $chain
     incr length
+    # The step into the previous flop counts only now that it is known not to be the last
+    if {$west_step > 0} {
+      incr backward
+      set worst_step [expr {max($worst_step, $west_step)}]
+    }
     set box [$object getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set west_step 0.0
     if {$last_x >= 0 && $x < $last_x - 3 * $scan(column)} {
-      incr backward
-      set worst_step [expr {max($worst_step, $last_x - $x)}]
+      set west_step [expr {$last_x - $x}]
     }
     set last_x $x
     set last $object
@@ -310,6 +317,16 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   }
   if {$end ne "scan_out\[$chain\]"} {
     lappend problems "chain $chain ends at '$end'"
+  }
+  set end_register [expr {$last eq "" ? "" : [$last getName]}]
+  set known_end 0
+  foreach pattern $scan(end_registers) {
+    if {[string match $pattern $end_register]} {
+      set known_end 1
+    }
+  }
+  if {!$known_end} {
+    lappend problems "chain $chain ends on '$end_register', which is none of scan(end_registers)"
   }
   if {$backward} {
     lappend problems [format "chain %d steps west by more than three columns %d times, at most %.1f um" $chain $backward $worst_step]
@@ -340,7 +357,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "$scan(chains) chains from scan_in to scan_out, west to east"}]
+check scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "$scan(chains) chains from scan_in to scan_out, west to east, each ending on a reset register"}]
 check scan_coverage [expr {[dict size $on_chain] == $flops && !$spares_on_chain}] \
   "[dict size $on_chain] of $flops scan flops on a chain, $spares_on_chain of $spare_flops spare flops"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
