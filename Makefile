@@ -109,6 +109,13 @@ vt-mix: $(call built,$(RESULTS)/9_final.odb)
 spare-check: $(call built,$(RESULTS)/9_final.odb)
 	$(LAYOUT) scripts/check_spares.tcl
 
+# Area and power of the spare cells, with and without them, from the last whole sign-off run
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+.PHONY: spare-figures
+spare-figures:
+	python3 scripts/spare_figures.py --spares $(RESULTS)/spares.tsv --report $(SIGNOFF_OUT)/report.json \
+	    --instances $(SIGNOFF_OUT)/power/instances.tsv $(addprefix --lef ,$(FLOORPLAN_LEFS))
+
 # Simulations that sign-off adds to these checks, each a target of its own
 include tools/sim_checks.mk
 include tools/xprop.mk
