@@ -59,7 +59,7 @@ Every macro's west edge lies on an M5 track, which the router needs to reach the
 .. figure:: floorplan.png
    :alt: Placed cells of the final layout, coloured by unit
 
-   Placed cells of the trial layout with spare cells (run 18) with the routing hidden. The short
+   Placed cells of the final layout of release 1.3 (run 19) with the routing hidden. The short
    black bars on a 25 µm grid are the spare clusters, those between the SRAMs stand in the pin
    channels. Engine 0 is drawn in the full colour of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers
    only, so every other cell takes the unit of the nearest register that it feeds. You can redraw
@@ -98,14 +98,15 @@ The reach rule is 32 µm of Manhattan distance from a cell's centre to the neare
 On the grid, open logic lies within 25 µm, and the cells in the SRAM channels and at the core's
 corners set the worst case at 29.7 µm (``sdm``) and 28.3 µm (derivative). A 32 µm route at the
 flow's wire estimate (32 Ω/µm, 0.17 fF/µm) has about 1.0 kΩ and 5.5 fF, or 3 ps of wire delay
-into one gate input, and a reroute through a spare and back costs twice that. That is a tenth of
-the 24 ps of setup slack that the layout keeps.
+into one gate input, and a reroute through a spare and back costs twice that, about a quarter of
+the 28 and 24 ps of setup slack at SS that the release layouts of ``sdm`` and the derivative keep
+(sign-off, run 19).
 
 The spare flops take their clock from a leaf of the tree, so the builder balances them with the
 other registers and a change needs no new clock wire. They are not on a scan chain, and their
 ``SE``, ``SI`` and ``D`` are tied low, so the chains and their lengths do not change. The floorplan
 check and the scan trace count them apart (14,190 scan flops on the chains and 80 spare flops off
-them in run 18). The 80 flops cost about 0.09 mW of internal clock power at SS with default
+them in run 19). The 80 flops cost about 0.09 mW of internal clock power at SS with default
 activity, and the spares' leakage is 7 µW at SS.
 
 ``make spare-check`` reads the final database and fails when a spare has moved, changed cell or
@@ -416,7 +417,8 @@ that feeds it, one of them in the centre of the die.
 .. figure:: floorplan_compact.png
    :alt: Placed cells of the derivative's final layout, coloured by unit
 
-   Placed cells of the derivative's final layout of release 1.2 (run 17), drawn as
+   Placed cells of the derivative's final layout of release 1.3 (run 19), with its 35 spare
+   clusters, drawn as
    ``doc/floorplan.png`` is drawn (``make floorplan-picture DESIGN=sdm_compact``). The seeded trial
    is drawn in ``runs/11-seeded-placement.png``.
 

@@ -203,19 +203,21 @@ Clock
 capture, and it is constrained with a 50% duty cycle. The timing models give the macro's insertion
 delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
 
-.. table:: Insertion delay from the ``clk`` pin of ``sdm`` in release 1.2 (run 17), 20 ps clock slew, rising edge
+.. table:: Insertion delay from the ``clk`` pin of ``sdm`` in release 1.3 (run 19), 20 ps clock slew, rising edge
 
    ======== ================ ================ ==========================
    corner   earliest (ps)    latest (ps)      mean register arrival (ps)
    ======== ================ ================ ==========================
-   SS       183.4            310.9            275.3
-   TT       139.5            230.7            not written
-   FF       114.4            185.5            165.8
+   SS       214.3            300.6            286.0
+   TT       161.8            222.9            not written
+   FF       130.9            178.1            168.9
    ======== ================ ================ ==========================
 
 The earliest path is an SRAM clock pin, which the flow clocks ahead of the registers that launch
-into it. The derivative's views give 187.3 and 287.9 ps at SS, 143.1 and 217.9 ps at TT and 117.5
-and 178.7 ps at FF, with mean register arrivals of 272.8 ps (SS) and 162.7 ps (FF).
+into it. The derivative's views give 192.1 and 293.9 ps at SS, 146.5 and 218.2 ps at TT and 119.6
+and 175.8 ps at FF, with mean register arrivals of 265.5 ps (SS) and 158.8 ps (FF). The delays are
+read from the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` tables at 20 ps, and the
+mean arrivals from the handoff's log (``build/*/logs/abstract.log``).
 
 Balance your tree so that your registers that exchange data with the macro are clocked close to
 the mean register arrival, which the flow prints during ``make handoff`` and notes in ``sdm.sdc``.
@@ -307,9 +309,10 @@ Power and bumps
 ---------------
 
 ``VDD`` (0.7 V nominal) and ``VSS`` are the macro's M9 straps. The macro has no other supply pins,
-and you connect it from the DSP's bumps alone. On the workload the macro of release 1.2 draws 141.3 mW, of which
-92.1 mW are in the SRAMs (each SRAM's Liberty power plus the specification's 3 mW), against
-150.7 mW in release 1.1 (run 17; release 1.1 in run 14). The power
+and you connect it from the DSP's bumps alone. On the workload the macro of release 1.3 draws
+141.2 mW, of which 92.1 mW are in the SRAMs (each SRAM's Liberty power plus the
+specification's 3 mW), against 141.3 mW in release 1.2 and 150.7 mW in release 1.1 (run 19;
+release 1.2 in run 17, release 1.1 in run 14). The power
 rests on the SRAM's typical-only Liberty, so it is an estimate.
 
 The DSP's bumps for each rail are on a 50 µm pitch, with pads 16 µm square. In the alignment that
@@ -320,7 +323,7 @@ pitch, so most copies see the pattern shifted. ``make bumps`` writes the bump so
 of 0, 12.5, 25 and 37.5 µm in x and y, a full pitch in each direction (``signoff/bumps/``), and
 sign-off's IR check was run at each.
 
-.. table:: Worst static drop of either rail at each bump offset, % of 0.7 V (limit 3%), at release 1.1's power (run 8); release 1.2 draws less and gave 1.28% at offset (0, 0) and 1.63% at (0, 25) (run 17), the other offsets were not run again
+.. table:: Worst static drop of either rail at each bump offset, % of 0.7 V (limit 3%), at release 1.1's power (run 8); release 1.2 gave 1.28% at offset (0, 0) and 1.63% at (0, 25) (run 17), release 1.3 1.29% and 1.64% (run 19), the other offsets were not run again
 
    ========= ======= ======= ======= =======
    dy \\ dx   0       12.5    25      37.5
@@ -429,22 +432,23 @@ M7 straps of its own, and the core's M7 straps are 10.8 µm apart for each rail.
 Timing
 ~~~~~~
 
-At SS the clock reaches the derivative's registers 234.7 to 267.5 ps (early) and 276.6 to 313.3 ps
-(late) after the ``clk`` pin in release 1.2, against 276.3 to 306.2 ps and 307.6 to 350.3 ps in
-release 1.1. The port registers lie within 12.6 ps of the mean arrival (limit 30 ps), and the views
-were written again from the new layout; their comparison found every arc at most 0.14 ps more
-optimistic than the flat layout (limit 0.5 ps, run 17).
+At SS the clock reaches the derivative's registers 213.1 to 271.8 ps (early) and 249.6 to 318.7 ps
+(late) after the ``clk`` pin in release 1.3 (project's clock report, run 19), against 234.7 to
+267.5 ps and 276.6 to 313.3 ps in release 1.2. The port registers lie within 11.1 ps of the mean
+arrival (limit 30 ps), and the views were written again from the new layout; their comparison
+found every arc at most 0.09 ps more optimistic than the flat layout (limit 0.5 ps, run 19).
 
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-On the workload the derivative of release 1.2 draws 140.8 mW, of which 92.2 mW are in the SRAMs
-(an estimate, as above), against 150.3 mW in release 1.1 (run 17; release 1.1 in run 14). In its own alignment the ``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at
+On the workload the derivative of release 1.3 draws 140.8 mW, of which 92.2 mW are in the SRAMs
+(an estimate, as above), as in release 1.2, against 150.3 mW in release 1.1 (run 19; release 1.2
+in run 17, release 1.1 in run 14). In its own alignment the ``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at
 x = 25 + 50i µm from its west edge, on rows at y = 14.26 + 50j µm from its south edge, which puts a
 row over each α SRAM row. ``make bumps DESIGN=sdm_compact`` writes the shifted patterns to
 ``signoff/bumps/sdm_compact/``.
 
-.. table:: Worst static drop of either rail at each bump offset for the derivative, % of 0.7 V (limit 3%, run 12, release 1.1's power); release 1.2 gave 1.26% at (0, 0) and 1.90% at (12.5, 25) (run 17), the other offsets were not run again
+.. table:: Worst static drop of either rail at each bump offset for the derivative, % of 0.7 V (limit 3%, run 12, release 1.1's power); release 1.2 gave 1.26% at (0, 0) and 1.90% at (12.5, 25) (run 17), release 1.3 1.26% and 1.91% (run 19), the other offsets were not run again
 
    ========= ======= ======= ======= =======
    dy \\ dx   0       12.5    25      37.5

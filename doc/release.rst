@@ -1,23 +1,23 @@
 Releases
 ========
 
-Release 1.2 of Childers-SDM is commit 51da456 of the ``main`` branch, on which both designs passed
-the release bars; later commits add only notes. Both layouts were built at 5655e36, 2c01240
-recorded both designs' rows and 51da456 committed them, and the commits after 5655e36 change no
-input of the layouts. It holds the same two designs of the flat hard macro ``sdm`` on ASAP7 at
-1.125 GHz as release 1.1, each with two engines and ten fakeregfile_128x64 SRAMs, in the same
-outlines, with the same ports, pin map, clock, modes and constraints, and with less logic power:
+Release 1.3 of Childers-SDM is the commit of the ``main`` branch that records both designs' rows
+(``runs/19-release.rst`` names it and its release runs). Both layouts were built at d12ecfd in one
+fresh clone, and the commits after d12ecfd change no input of the layouts. It holds the same two designs of the flat hard macro ``sdm`` on ASAP7 at
+1.125 GHz as release 1.2, each with two engines and ten fakeregfile_128x64 SRAMs, in the same
+outlines, with the same RTL, ports, pin map, clock, modes and constraints, and adds what a late
+change of function in metal alone needs:
 
-* ``sdm``, in release 1.0's frozen outline of 205.956 × 139.320 µm, 49.17 mW of logic power on the
-  workload against 58.6 mW in release 1.1;
-* ``sdm_compact``, the compact derivative in a die of 189.648 × 128.520 µm, 48.59 mW against
-  58.2 mW.
+* spare cell clusters on a 25 µm grid, 40 in ``sdm`` and 35 in ``sdm_compact``, with their check
+  (``make spare-check``) and the integrator's rules for a metal-only change
+  (``doc/integration.rst``);
+* a four-state run of the routed netlist with traffic (``make sim-xprop``), which both designs
+  pass, with every scan chain ending on a register that the reset loads;
+* tests for the three mutants that survived release 1.2.
 
-The RTL changed for power (change gates, delay rings, one copy of each register) and the clock
-tree is bounded anew, so both layouts and their timing views are new and replace those of release
-1.1. Both were built from a fresh clone with an empty build folder, and both designs end SIGNOFF
-PASS and pass the release bars (``runs/17-release.rst``). A first build of 1.2 at 7d7c111 missed
-the logic power goals by 0.16 and 0.01 mW and was not released (``runs/16-release.rst``).
+Both layouts and their timing views are new and replace those of release 1.2. Both designs end
+SIGNOFF PASS and pass the release bars (``runs/19-release.rst``). Release 1.2 (51da456) lowered the
+logic power; its build is described in ``runs/17-release.rst``.
 
 .. table:: Releases
 
@@ -27,6 +27,7 @@ the logic power goals by 0.16 and 0.01 mW and was not released (``runs/16-releas
    1.0      630a855  ``sdm``
    1.1      b913e30  ``sdm`` (the layout of 1.0) and ``sdm_compact``
    1.2      51da456  ``sdm`` and ``sdm_compact``, new RTL, same outlines
+   1.3      (below)  ``sdm`` and ``sdm_compact`` with spare cells, same RTL and outlines
    ======== ======== ================================================================
 
 Contents
@@ -37,8 +38,7 @@ Contents
    ============================ ==============================================================
    item                         where
    ============================ ==============================================================
-   RTL, changed for power in    ``rtl/``, with the SRAM and kit-cell models in ``models/``
-   00d88f7
+   RTL, as in release 1.2       ``rtl/``, with the SRAM and kit-cell models in ``models/``
    specification and interface  ``doc/specification.rst``, ``doc/interface.rst``
    reference model and cases    ``model/``, ``tests/cases/``
    testbench and checks         ``tb/``, ``tests/faults/``
@@ -61,14 +61,15 @@ checks them, and they are equal from build to build at the same thread count.
 Sign-off
 --------
 
-For each design of release 1.2 the layout was built by ``make layout handoff`` in a fresh clone
-(the layout steps of ``make signoff``) and judged by ``signoff run signoff/NAME.toml -j 8 --record``
-and ``make -k checks``, then by ``signoff run signoff/NAME.toml -j 8 --release``. The recorded runs
-ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and record not
-applicable), the release runs with 30 (the record check compared 23 figures with the recorded
-rows), and every project check passed. The
-figures are in the README's targets table and in ``runs/signoff.csv``, one set of rows for each
-design. Release 1.1 was signed off with 29 and 30 checks passed (``runs/14-release.rst``).
+For each design of release 1.3, ``make signoff`` (with ``SIGNOFF_FLAGS=--record`` and
+``SIGNOFF_JOBS=8``) built the layout in one fresh clone with an empty build folder, judged it by
+``signoff run signoff/NAME.toml -j 8 --record`` and ran ``make -k checks``; then
+``signoff run signoff/NAME.toml -j 8 --release`` judged it again on the release commit. The
+recorded runs ended SIGNOFF PASS with 29 checks passed for ``sdm`` and 28 for the derivative
+(frozen, antenna, rebuilt, levels and record not applicable; in the derivative's run the lock
+check had no locked files to compare, as in CI), and every project check passed.
+The figures are in the README's targets table and in ``runs/signoff.csv``, one set of rows for each
+design. Release 1.2 was signed off with 29 and 30 checks passed (``runs/17-release.rst``).
 
 Tools
 -----
@@ -90,9 +91,9 @@ checkout, and run::
     signoff run signoff/sdm.toml --release
     signoff run signoff/sdm_compact.toml --release
 
-The run times are in ``runs/17-release.rst``, and together the commands rebuild every result from
+The run times are in ``runs/19-release.rst``, and together the commands rebuild every result from
 the committed files. To rebuild an earlier release, check out its commit (630a855 for 1.0,
-b913e30 for 1.1) in a clone of its own, link its ``build/`` to an empty folder and run the same
+b913e30 for 1.1, 51da456 for 1.2) in a clone of its own, link its ``build/`` to an empty folder and run the same
 commands there; release 1.0 has no ``DESIGN=sdm_compact``. Use the default of eight threads: the layout repeats exactly at a fixed
 thread count, and another count gives a slightly different layout.
 

@@ -162,7 +162,7 @@ decide an LLR. The run adds 168 cycles.
 
 With the new run, ``signoff run signoff/sdm.toml --only mutants`` catches 28 of the 30 mutants
 over all modules (one more proved equivalent and one set aside) and 20 of the 20 in control
-logic. Survivors 10 and 11 stay in its count, because the checks that catch them probe inside the
+logic, and so did the mutant checks of both designs' recorded runs of release 1.3 (run 19). Survivors 10 and 11 stay in its count, because the checks that catch them probe inside the
 design and run beside its bench, which must not reach inside the design. The enable check about
 doubles the time of ``make sim-gates`` (26 s against 13 s on three threads).
 
@@ -253,8 +253,8 @@ delay-ring entries of engine 1, which no reset loads, so ``scan_out`` stays unkn
 pair has written them. No functional output depends on them, but the check fails there. Since
 run 19 the stitch step ends each chain on the internal reset register or one of its copies
 (``flow/scan.tcl``, ``scan(end_registers)`` in ``flow/settings.tcl``), and the layouts of both
-designs pass all three cases (trial layouts of the flow of run 19, built at eight and seven
-threads before the release build; the release's own runs are in ``runs/19-release.rst``). The run
+designs pass all three cases: on trial layouts built before the release build and on both
+release layouts of 1.3 (run 19, 16 to 21 s a case; ``runs/xprop_19_excerpt.txt``). The run
 covers three cases of the bench only, watches no write data, and does not simulate a fall of
 ``rst_n`` within a setup time of an edge. Its fault (``tests/faults/xprop_unloaded_copy.py``) ties
 the reset input of engine 0's forward set gate to its inactive value in the netlist, and every
