@@ -1,9 +1,10 @@
 Releases
 ========
 
-Release 1.3 of Childers-SDM is the commit of the ``main`` branch that records both designs' rows
-(``runs/19-release.rst`` names it and its release runs). Both layouts were built at d12ecfd in one
-fresh clone, and the commits after d12ecfd change no input of the layouts. It holds the same two designs of the flat hard macro ``sdm`` on ASAP7 at
+Release 1.3 of Childers-SDM is commit b0af846 of the ``main`` branch, on which both designs passed
+the release bars; later commits add only notes. Both layouts were built at d12ecfd in one fresh
+clone, fc707a0 committed both designs' recorded rows, and the commits after d12ecfd change no input
+of the layouts. It holds the same two designs of the flat hard macro ``sdm`` on ASAP7 at
 1.125 GHz as release 1.2, each with two engines and ten fakeregfile_128x64 SRAMs, in the same
 outlines, with the same RTL, ports, pin map, clock, modes and constraints, and adds what a late
 change of function in metal alone needs:
@@ -27,7 +28,7 @@ logic power; its build is described in ``runs/17-release.rst``.
    1.0      630a855  ``sdm``
    1.1      b913e30  ``sdm`` (the layout of 1.0) and ``sdm_compact``
    1.2      51da456  ``sdm`` and ``sdm_compact``, new RTL, same outlines
-   1.3      (below)  ``sdm`` and ``sdm_compact`` with spare cells, same RTL and outlines
+   1.3      b0af846  ``sdm`` and ``sdm_compact`` with spare cells, same RTL and outlines
    ======== ======== ================================================================
 
 Contents
@@ -67,7 +68,9 @@ For each design of release 1.3, ``make signoff`` (with ``SIGNOFF_FLAGS=--record`
 ``signoff run signoff/NAME.toml -j 8 --release`` judged it again on the release commit. The
 recorded runs ended SIGNOFF PASS with 29 checks passed for ``sdm`` and 28 for the derivative
 (frozen, antenna, rebuilt, levels and record not applicable; in the derivative's run the lock
-check had no locked files to compare, as in CI), and every project check passed.
+check had no locked files to compare, as in CI), and every project check passed. The release runs
+ended SIGNOFF PASS with 30 checks passed each, the lock compared and the record check comparing 23
+figures with the recorded rows.
 The figures are in the README's targets table and in ``runs/signoff.csv``, one set of rows for each
 design. Release 1.2 was signed off with 29 and 30 checks passed (``runs/17-release.rst``).
 
@@ -93,7 +96,7 @@ checkout, and run::
 
 The run times are in ``runs/19-release.rst``, and together the commands rebuild every result from
 the committed files. To rebuild an earlier release, check out its commit (630a855 for 1.0,
-b913e30 for 1.1, 51da456 for 1.2) in a clone of its own, link its ``build/`` to an empty folder and run the same
+b913e30 for 1.1, 51da456 for 1.2, b0af846 for 1.3) in a clone of its own, link its ``build/`` to an empty folder and run the same
 commands there; release 1.0 has no ``DESIGN=sdm_compact``. Use the default of eight threads: the layout repeats exactly at a fixed
 thread count, and another count gives a slightly different layout.
 
