@@ -107,7 +107,8 @@ other registers and a change needs no new clock wire. They are not on a scan cha
 ``SE``, ``SI`` and ``D`` are tied low, so the chains and their lengths do not change. The floorplan
 check and the scan trace count them apart (14,190 scan flops on the chains and 80 spare flops off
 them in run 19). The 80 flops cost about 0.09 mW of internal clock power at SS with default
-activity, and the spares' leakage is 7 µW at SS.
+activity, and the spares' leakage is 7 µW at SS (run 18's trial layout); on the workload at the
+typical corner the spares draw 0.114 mW, 0.85 µW of it leakage (run 19).
 
 ``make spare-check`` reads the final database and fails when a spare has moved, changed cell or
 lost its fixed status since placement, when an input is not tied or a flop's clock is not on the

@@ -162,8 +162,9 @@ decide an LLR. The run adds 168 cycles.
 
 With the new run, ``signoff run signoff/sdm.toml --only mutants`` catches 28 of the 30 mutants
 over all modules (one more proved equivalent and one set aside) and 20 of the 20 in control
-logic, and so did the mutant checks of both designs' recorded runs of release 1.3 (run 19). Survivors 10 and 11 stay in its count, because the checks that catch them probe inside the
-design and run beside its bench, which must not reach inside the design. The enable check about
+logic, and so did the mutant checks of both designs' recorded runs of release 1.3 (run 19).
+Survivors 10 and 11 stay in its count, because the checks that catch them probe inside the design
+and run beside its bench, which must not reach inside the design. The enable check about
 doubles the time of ``make sim-gates`` (26 s against 13 s on three threads).
 
 Known gaps

@@ -22,9 +22,10 @@ run's layouts and fails on run 18's derivative, where all eight chains end elsew
    FAIL scan_chains: chain 0 ends on 'g_lane_1.u_engine_1.u_sign_delay.g_entry\[12\].value\[4\]$_DFF_P_',
    which is none of scan(end_registers); ...
 
-Trial layouts of 9616162 (the derivative at eight threads, ``sdm`` at seven and at eight) passed
-``make -k checks`` with the four-state run before the release build began; the derivative's trial
-at eight threads wrote the same ``9_final.def`` as the release build (md5 80750b1d).
+Trial layouts of 9616162, the derivative at eight threads and ``sdm`` at seven, passed
+``make -k checks`` with the four-state run before the release build began. ``sdm`` was then built
+again at eight threads for the drop runs below. Both eight-thread trials wrote the same
+``9_final.def`` as the release build (md5 80750b1d and 20dc8990).
 
 Commands
 --------
@@ -44,16 +45,16 @@ Commands
 
 Both ``make signoff`` commands ran with ``SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``.
 Each ``make signoff`` emptied the design's build folder, built the layout and the hand-off views
-(about 510 and 540 s at eight threads), ran the sign-off command and then ``make -k checks``. The
+(about eight minutes each at eight threads), ran the sign-off command and then ``make -k checks``. The
 derivative went first, so that its four-state run, which failed in run 18, was judged before the
-second build; an earlier start of the same command at 9616162 was stopped during synthesis, when
-the floorplan check failed on the trial layout (see above). Between d12ecfd and b0af846 only
+second build; an earlier start of the same command at 9616162 was stopped in its first minutes,
+before sign-off began, when the floorplan check failed on the trial layout (see above). Between d12ecfd and b0af846 only
 ``Makefile`` (the ``spare-figures`` target), ``scripts/spare_figures.py``, the recorded rows, the
 reports and the docs changed, none of them an input of the layouts, so the layouts built at
 d12ecfd are those of b0af846, the release commit. Both release runs passed every check, the lock
 and the record check among them (23 of 23 figures within 2% of ``runs/signoff.csv``), with
-frozen, antenna, rebuilt and levels not applicable. In the derivative's recorded run the lock check had no locked files
-to compare, as in CI; ``sdm``'s recorded run and both release runs compared them.
+frozen, antenna, rebuilt and levels not applicable. In the derivative's recorded run the lock
+check had no locked files to compare, as in CI; ``sdm``'s recorded run and both release runs compared them.
 
 Figures
 -------
