@@ -51,7 +51,10 @@
       "+test=random_1",
       "+test=random_2",
       "+test=random_3",
-      "+test=single_source"
+      "+test=single_source",
+      "+test=config_check",
+      "+test=ordered_1",
+      "+test=ordered_2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,7 +25,7 @@ Ports
    ``out_valid``        out    1     east   an output word is present
    ``out_first``        out    1     east   the word is the first of a pair (A31)
    ``out_err``          out    1     east   the word belongs to a pair with a protocol error
-   ``out_cfg_err``      out    1     east   a packet was rejected
+   ``out_cfg_err``      out    1     east   the last packet was rejected
    ``out_llr``          out    42    east   two lanes of sign, bit 1 and bit 0 LLRs, ±63
    ``scan_en``          in     1     west   scan shift enable, low in functional operation
    ``scan_in``          in     8     west   scan chain inputs
@@ -54,7 +54,8 @@ with ``out_first`` high on the first. Within each block the steps leave in rever
    first word of a pair                    u
    output word n (n = 0..63)               u + 88 + n
    packet                                  t
-   ``out_cfg_err`` for a rejected packet   t + 4
+   ``out_cfg_err`` after the packet        from t + 4, high if it was rejected, low if it
+                                           was accepted
    strobe                                  t, applies to pairs starting at t + 4 or later
    ======================================= ============================================
 
@@ -65,6 +66,12 @@ The configuration has a shadow set and an active set, each holding the fields of
 (:doc:`specification`, Configuration). Both hold the defaults after reset: E_1 = 1, E_2 = 3,
 E_3 = 6, bound 31, scale 8. Neither is readable at the ports. Their effect is seen in the LLRs of
 the pairs that use them.
+
+A packet that fails one of the specification's checks, the energy table among them, is rejected.
+``out_cfg_err`` stays high from a rejected packet until the next accepted packet or a reset, so
+you can sample it once a frame. It does not tell how many packets were rejected or why. After you
+see it high, send the set again and strobe it, because the set that the rejected packet carried
+was never loaded.
 
 .. table:: Register access
 
@@ -97,11 +104,31 @@ Requests that meet
                                              pair starts; inside a pair the word is also an
                                              erasure and the pair is marked
    ``in_cfg`` inside a pair                  erasure, pair marked, packet rejected
-   rejected packets in consecutive cycles    one ``out_cfg_err`` pulse each, so the output is
-                                             high for as many consecutive cycles
+   rejected packets in consecutive cycles    ``out_cfg_err`` rises at t + 4 of the first and
+                                             stays high
+   rejected packet in t, accepted in t + 1   the accepted packet loads the shadow set;
+                                             ``out_cfg_err`` is high in cycle t + 4 and low
+                                             from t + 5
+   accepted packet in t, rejected in t + 1   the accepted packet loads the shadow set;
+                                             ``out_cfg_err`` is low in cycle t + 4 and high
+                                             from t + 5
+   packet fails the table and another check  one rejection, the same as for either check alone
+   strobe in the cycle of a rejected packet  the strobe commits the shadow set, which holds the
+                                             last packet accepted before (in cycle t − 1 at the
+                                             latest) or the defaults; ``out_cfg_err`` rises at
+                                             t + 4
+   strobe in the cycle of an accepted packet as for any packet and strobe in one cycle;
+                                             ``out_cfg_err`` falls at t + 4
+   strobe or word that is no packet          ``out_cfg_err`` keeps its level
    reset during a packet or a pair           the packet and every pair in flight are lost; both
                                              sets return to the defaults
-   strobe or word during reset               ignored
+   reset while ``out_cfg_err`` is high       ``out_cfg_err`` goes low with the other outputs
+                                             and stays low through the reset
+   first cycle after a reset (r + 4)         a packet is checked as usual: a rejected one
+                                             raises ``out_cfg_err`` in cycle r + 8, an accepted
+                                             one loads the shadow set and leaves it low
+   strobe or word during reset               ignored, and a rejected packet raises no
+                                             ``out_cfg_err``
    ========================================= ==================================================
 
 Timing budgets

@@ -55,8 +55,9 @@ Trellis
 -------
 
 The state is the accumulated energy s, 0 to 31. Amplitude j adds the energy E_j, where E_0 is 0
-by the definition of the unit and E_1 to E_3 come from the configuration (3 bits each, so at most
-7). A block of 32 amplitudes is legal when its energy is at most the bound B (0 to 31).
+by the definition of the unit and E_1 to E_3 come from the configuration, with
+0 < E_1 < E_2 < E_3 ≤ 7. A block of 32 amplitudes is legal when its energy is at most the bound B
+(0 to 31).
 
 Forward validity V_k is a 32-bit vector. V_0 holds state 0 alone, and V_k+1(s) is set when
 s ≤ B and V_k(s − E_j) is set for some j with s − E_j ≥ 0. Every state up to B is valid in the
@@ -120,8 +121,8 @@ changes to reach the other moves the metric by at most 2S. With a table that hol
 a shift of 7 can take seven changed amplitudes besides the last one, so the operands can differ by
 up to (7 + 1) · 2S = 16S. The design needs 16S ≤ 127, so S is 7. A random search over all 512
 energy tables at bounds 20 and 31 (``model/search_bound.py``) found at most 15S, with tables such
-as (7, 1, 1). The reference model checks the bound with exact metrics at every compare of every
-test.
+as (7, 1, 1). The search covered the tables that the configuration now rejects as well, and S
+stays 7. The reference model checks the bound with exact metrics at every compare of every test.
 
 Posterior
 ~~~~~~~~~
@@ -222,12 +223,30 @@ The parser rejects a packet when any of these holds:
 * the key is not 0xC3,
 * a reserved bit is set,
 * the scale is zero,
+* the energy table does not rise strictly from zero (0 < E_1 < E_2 < E_3 must hold),
 * ``in_first`` is high in the same word,
 * the word falls inside a pair (word positions 1 to 63).
 
-A rejected packet is dropped, both sets keep their contents, and ``out_cfg_err`` is high for one
-cycle, in cycle t + 4 for a packet in cycle t. Fields that their width already limits (energies,
-bound) get no range check.
+The table check rejects E_1 = 0, E_2 ≤ E_1 and E_3 ≤ E_2, each on its own. Of the 512 tables 35
+pass, the defaults among them. The bound gets no range check, because its width already limits
+it. A packet that fails several checks is rejected once, as for any one of them.
+
+A rejected packet is dropped and both sets keep their contents. ``out_cfg_err`` holds its level
+between packets, so that the firmware can sample it once a frame:
+
+.. table:: ``out_cfg_err``
+
+   ======================================== ============================================
+   event                                    ``out_cfg_err``
+   ======================================== ============================================
+   rejected packet in cycle t               high from cycle t + 4
+   accepted packet in cycle t               low from cycle t + 4
+   reset                                    low from the cycle in the reset timing table
+   strobe, or a word that is no packet      unchanged
+   ======================================== ============================================
+
+The flag therefore shows whether the last packet since the reset was rejected. It stays high over
+any number of rejected packets and does not say which check failed.
 
 An accepted packet loads the shadow set. A later packet overwrites it whole. ``dec_frame_start``
 in cycle t copies the shadow set into the active set. The commit takes the packets accepted in
@@ -268,7 +287,7 @@ A pair is 64 consecutive word positions that begin with a word that has ``in_val
 A marked pair has ``out_err`` high on all 64 of its output words. An erasure has all three LLRs
 zero.
 A word with ``in_valid`` low is never a packet, whatever ``in_cfg`` holds, so inside a pair it is
-an erasure like any other gap and raises no ``out_cfg_err``.
+an erasure like any other gap, and it neither raises nor clears ``out_cfg_err``.
 
 Reset
 -----
@@ -300,6 +319,10 @@ A reset in mid-traffic discards every pair in flight. Output words stop in the c
 so the decoder sees a truncated pair and must drop it. The shadow and active sets return to their
 defaults, and a packet that arrives before the internal reset ends is lost. The first pair after
 the reset may start in cycle r + 4 and is processed normally.
+
+A reset also clears a held ``out_cfg_err``. A rejected packet whose cycle t + 4 falls on or after
+the first low cycle of the outputs never shows, and the flag stays low until cycle t + 4 of the
+first packet rejected in cycle t ≥ r + 4, so cycle r + 8 at the earliest.
 
 Clock gates
 -----------

@@ -70,8 +70,16 @@ def packets():
     check("reserved bit 19 is rejected", parse_packet(DEFAULT.packet(reserved=1)) is None)
     check("reserved bit 33 is rejected", parse_packet(DEFAULT.packet(reserved=1 << 14)) is None)
     check("scale zero is rejected", parse_packet(Config(1, 3, 6, 31, 0).packet()) is None)
-    fields = Config(7, 0, 5, 0, 31)
-    check("fields at their limits parse", parse_packet(fields.packet()) == fields)
+    for table in ((0, 1, 2), (2, 2, 5), (3, 2, 5), (1, 4, 4), (1, 4, 3), (0, 0, 0), (7, 7, 7)):
+        check(f"table {table} out of order is rejected",
+              parse_packet(Config(*table, 31, 8).packet()) is None)
+    rising = [(e1, e2, e3) for e1 in range(8) for e2 in range(8) for e3 in range(8)
+              if parse_packet(Config(e1, e2, e3, 31, 8).packet()) is not None]
+    check("35 tables rise strictly from zero and parse", len(rising) == 35
+          and all(0 < e1 < e2 < e3 for e1, e2, e3 in rising), str(len(rising)))
+    for fields in (Config(1, 6, 7, 0, 31), Config(5, 6, 7, 31, 1), Config(1, 2, 3, 0, 31)):
+        check(f"fields at their limits parse ({fields.e1} {fields.e2} {fields.e3})",
+              parse_packet(fields.packet()) == fields)
 
 
 # Trellis against hand-worked blocks
@@ -175,7 +183,7 @@ class Stimulus:
 
 def step_fields(n, lane):
     """LLRs that name word n of a pair and its lane."""
-    return (n - 32, 2 * lane - 1, n % 7 - 3)
+    return (n - 32, 2 * lane + 1, n % 7 + 1)
 
 
 def step_words(sign=None):
@@ -185,8 +193,10 @@ def step_words(sign=None):
 
 
 def cycle_model():
+    # Positive bit LLRs keep amplitude 0 best, and one other amplitude never breaks bound 31,
+    # so the LLRs leave as they came in
     stimulus = Stimulus(300)
-    stimulus.packet(7, Config(0, 0, 0, 31, 8).packet())
+    stimulus.packet(7, Config(1, 2, 7, 31, 8).packet())
     stimulus.strobe[8] = 1
     stimulus.pair(12, step_words())
     expected = stimulus.run()
@@ -232,13 +242,43 @@ def cycle_model():
     check("strobe in the packet's cycle commits the older set",
           lane_fields(expected.out_llr[12 + LATENCY], 0)[1] != 63)
 
-    # Rejected packet gives out_cfg_err at t+4 only
+    # out_cfg_err rises at t+4 of a rejected packet and holds until t+4 of an accepted one
     stimulus = Stimulus(300)
     stimulus.packet(9, DEFAULT.packet(key=0))
     stimulus.packet(10, DEFAULT.packet(), first=1)
+    stimulus.packet(40, DEFAULT.packet())
+    stimulus.packet(50, Config(2, 2, 5, 31, 8).packet())
+    stimulus.packet(51, DEFAULT.packet())
+    stimulus.packet(60, DEFAULT.packet())
+    stimulus.packet(61, Config(0, 1, 2, 31, 8).packet())
     expected = stimulus.run()
-    check("rejected packets raise out_cfg_err at t+4",
-          list(np.flatnonzero(expected.out_cfg_err)) == [13, 14])
+    check("rejected packets raise out_cfg_err from t+4 to t'+4 of the next accepted one",
+          list(np.flatnonzero(expected.out_cfg_err)) == list(range(13, 44)) + [54]
+          + list(range(65, 300)), str(np.flatnonzero(np.diff(expected.out_cfg_err))))
+
+    # A strobe in a rejected packet's cycle commits the last accepted set
+    stimulus = Stimulus(300)
+    stimulus.packet(7, Config(1, 3, 6, 0, 8).packet())
+    stimulus.packet(8, Config(1, 3, 3, 31, 8).packet())
+    stimulus.strobe[8] = 1
+    stimulus.pair(12, step_words())
+    expected = stimulus.run()
+    check("strobe in a rejected packet's cycle commits the last accepted set",
+          lane_fields(expected.out_llr[12 + LATENCY], 0)[1] == 63
+          and list(np.flatnonzero(expected.out_cfg_err)) == list(range(12, 300)))
+
+    # Reset clears a held out_cfg_err, and a packet from r+4 counts again
+    stimulus = Stimulus(300)
+    stimulus.packet(9, DEFAULT.packet(key=0))
+    stimulus.rst_n[50:53] = [0, 0, 0]
+    stimulus.packet(51, DEFAULT.packet(key=0))
+    stimulus.packet(56, Config(3, 2, 1, 31, 8).packet())
+    stimulus.packet(57, Config(3, 2, 1, 31, 8).packet())
+    expected = stimulus.run()
+    check("reset at a = 50 clears out_cfg_err from cycle 53, reject at r+3 is lost, at r+4 = 57 "
+          "sets it at 61",
+          list(np.flatnonzero(expected.out_cfg_err)) == list(range(13, 53))
+          + list(range(61, 300)), str(np.flatnonzero(np.diff(expected.out_cfg_err))))
 
     # A gap inside a pair is an erasure and marks the pair
     stimulus = Stimulus(300)

@@ -2,12 +2,14 @@
 # Testbench case generator
 
 import argparse
+import dataclasses
 import sys
 from pathlib import Path
 
 import numpy as np
 
-from sdm_model import LABELS, LATENCY, PAIR_WORDS, STATES, STEPS, Config, pack_llr, simulate
+from sdm_model import (LABELS, LATENCY, PAIR_WORDS, STATES, STEPS, Config, pack_llr, scale_llr,
+                       simulate)
 
 GENERATOR = "model/gen_cases.py"
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -80,6 +82,7 @@ class Stream:
         self.fixed = set()
         self.window = None
         self.style = {}
+        self.ordered = False
 
     @property
     def cycle(self):
@@ -110,6 +113,8 @@ class Stream:
             self.idle()
 
     def packet(self, config, key=0xC3, reserved=0, first=0):
+        if self.ordered:
+            config = in_order(config)
         return self.add(valid=1, cfg=1, first=first, llr=config.packet(key, reserved))
 
     def configure(self, config):
@@ -124,7 +129,7 @@ class Stream:
             self.add(valid=1)
 
     def pair(self, errors=None, words=None, length=PAIR_WORDS, style=None):
-        """A pair; errors maps a position to gap, first, cfg, cfg_first or cfg_gap."""
+        """A pair; errors maps a position to gap, first, cfg, cfg_first, cfg_gap or cfg_table."""
         errors = errors or {}
         start = self.cycle
         for position in range(length):
@@ -139,6 +144,8 @@ class Stream:
             elif kind in ("cfg", "cfg_first"):
                 self.add(valid=1, cfg=1, first=int(kind == "cfg_first"),
                          llr=Config(2, 4, 7, 30, 3).packet())
+            elif kind == "cfg_table":
+                self.add(valid=1, cfg=1, llr=Config(3, 3, 1, 30, 3).packet())
             elif kind == "cfg_gap":
                 self.add(valid=0, cfg=1, llr=Config(2, 4, 7, 30, 3).packet())
             else:
@@ -222,8 +229,8 @@ class Stream:
         (folder / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
         pairs = int(expected.pair_start.sum())
         print(f"{self.name}: {cycles} cycles, {pairs} pairs out, "
-              f"{len(expected.started)} started, {int(expected.out_cfg_err.sum())} rejected "
-              f"packets seen, {len(expected.reset_edges)} reset edges, "
+              f"{len(expected.started)} started, {len(expected.rejected)} rejected packets "
+              f"seen, {len(expected.reset_edges)} reset edges, "
               f"{self.redrawn} pairs redrawn for the bound", flush=True)
         return cycles, pairs
 
@@ -231,6 +238,21 @@ class Stream:
 def random_config(rng):
     return Config(int(rng.integers(0, 8)), int(rng.integers(0, 8)), int(rng.integers(0, 8)),
                   int(rng.integers(0, 32)), int(rng.integers(1, 32)))
+
+
+RISING = [(e1, e2, e3) for e1 in range(1, 8) for e2 in range(e1 + 1, 8) for e3 in range(e2 + 1, 8)]
+
+
+def in_order(config):
+    """The set with its table put in order: fewest energies changed, then the least change."""
+    table = (config.e1, config.e2, config.e3)
+
+    def change(other):
+        return (sum(a != b for a, b in zip(table, other)),
+                sum(abs(a - b) for a, b in zip(table, other)), other)
+
+    e1, e2, e3 = min(RISING, key=change)
+    return dataclasses.replace(config, e1=e1, e2=e2, e3=e3)
 
 
 def start(stream, edges=3):
@@ -241,8 +263,7 @@ def start(stream, edges=3):
 
 
 # Cases
-def workload():
-    stream = Stream("workload", 1, "back-to-back pairs of legal blocks on both lanes")
+def workload(stream):
     start(stream)
     stream.configure(Config(1, 3, 6, 28, 4))
     starts = stream.pairs(40, style=(12.0, 7.0))
@@ -251,8 +272,7 @@ def workload():
     return stream
 
 
-def config_sweep():
-    stream = Stream("config_sweep", 2, "a set committed at every word position of a pair")
+def config_sweep(stream):
     start(stream)
     rng = stream.rng
 
@@ -274,8 +294,7 @@ def config_sweep():
     return stream
 
 
-def extremes():
-    stream = Stream("extremes", 3, "bounds, energy tables, scales and LLRs at their limits")
+def extremes(stream):
     start(stream)
     rng = stream.rng
 
@@ -330,8 +349,7 @@ def extremes():
     return stream
 
 
-def errors():
-    stream = Stream("errors", 4, "protocol errors and packet checks")
+def errors(stream):
     start(stream)
     kept = Config(1, 3, 6, 25, 5)
     other = Config(2, 2, 5, 20, 13)
@@ -420,8 +438,7 @@ def errors():
     return stream
 
 
-def reset():
-    stream = Stream("reset", 5, "resets in traffic, with the clock stopped and at minimum length")
+def reset(stream):
     first_cycle = start(stream)
 
     # First pair in the first allowed cycle
@@ -475,6 +492,185 @@ def reset():
     return stream
 
 
+def config_check(stream):
+    start(stream)
+    sets = [Config(1, 2, 3, 20, 5), Config(2, 3, 4, 26, 13), Config(4, 5, 6, 31, 3),
+            Config(5, 6, 7, 29, 20), Config(1, 6, 7, 24, 9), Config(3, 5, 7, 30, 28),
+            Config(1, 3, 5, 18, 16), Config(2, 4, 7, 31, 24)]
+    refused = Config(2, 2, 6, 17, 11)
+
+    # Each way out of order, alone between accepted sets, then a pair under the accepted one
+    # The flag falls at t+4 of each accepted packet and rises three cycles later.
+    for accepted, table in zip(sets, ((0, 1, 2), (2, 2, 5), (3, 2, 5), (1, 4, 4), (1, 4, 3))):
+        stream.packet(accepted)
+        stream.idle(2)
+        stream.packet(Config(*table, 17, 11))
+        stream.idle()
+        stream.strobe()
+        stream.idle(4)
+        stream.pair()
+
+    # The table and another check at once
+    for options in (dict(key=0x3C), dict(reserved=1 << 7), dict(first=1)):
+        stream.packet(sets[5])
+        stream.idle(3)
+        stream.packet(refused, **options)
+        stream.idle(3)
+    stream.packet(sets[6])
+    stream.idle(3)
+    stream.packet(Config(0, 4, 4, 17, 0))
+    stream.strobe()
+    stream.idle(4)
+    stream.pair(errors={30: "cfg_table"})
+
+    # One reject held through pairs, strobes, data words and words that are no packets
+    stream.packet(sets[0])
+    stream.idle(3)
+    stream.packet(Config(6, 5, 4, 31, 8))
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+    stream.add(valid=0, cfg=1, llr=sets[2].packet())
+    stream.strobe()
+    stream.data(3)
+    stream.add(valid=0, first=1)
+    stream.pair(errors={20: "cfg_table", 40: "gap"})
+    stream.pair()
+    stream.idle(30)
+
+    # Several rejects in a row, then the next accepted packet clears the flag
+    stream.packet(sets[7])
+    stream.idle(5)
+    stream.packet(Config(0, 0, 0, 31, 8))
+    stream.packet(sets[3], key=0xC2)
+    stream.packet(sets[3], reserved=1)
+    stream.packet(Config(7, 6, 5, 12, 6))
+    stream.packet(Config(5, 6, 7, 31, 0))
+    stream.packet(Config(5, 4, 6, 22, 7))
+    stream.packet(sets[3], first=1)
+    stream.packet(Config(6, 7, 7, 31, 30))
+    stream.idle()
+    stream.pair()
+    stream.packet(sets[3])
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # Reject then accept in the next cycle, with the flag low and then high before
+    stream.packet(Config(4, 2, 6, 20, 9))
+    stream.packet(sets[4])
+    stream.idle(6)
+    stream.packet(refused)
+    stream.idle(6)
+    stream.packet(Config(7, 7, 7, 20, 9))
+    stream.packet(sets[7])
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # Accept then reject in the next cycle, with the flag low and then high before
+    stream.packet(sets[1])
+    stream.packet(Config(3, 3, 3, 15, 2))
+    stream.idle(8)
+    stream.packet(sets[2])
+    stream.packet(Config(1, 1, 1, 15, 2))
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # Strobe in a rejected packet's cycle commits the set accepted just before it
+    stream.packet(sets[5])
+    stream.strobe()
+    stream.packet(refused)
+    stream.idle(3)
+    stream.pair()
+
+    # Strobe in an accepted packet's cycle commits the older set and clears the flag
+    stream.packet(sets[7])
+    stream.idle()
+    stream.packet(refused)
+    stream.idle(3)
+    stream.strobe()
+    stream.packet(sets[6])
+    stream.idle(3)
+    stream.pair()
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+
+    # A rejected packet in a pair's last word, then an accepted one
+    stream.pair(errors={63: "cfg_table"})
+    stream.packet(sets[0])
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+    stream.idle(LATENCY)
+
+    # Reset while the flag is high, with refused packets in and just before it
+    # The packet in cycle r+3 is lost, the one in r+4 raises the flag at r+8.
+    stream.packet(refused)
+    stream.idle(10)
+    stream.packet(refused)
+    for _ in range(3):
+        stream.add(rst_n=0, valid=1, cfg=1, llr=refused.packet())
+    stream.idle(3)
+    stream.packet(refused)
+    stream.packet(refused)
+    stream.idle(10)
+
+    # Reset just after a reject, so the flag is high for one cycle, then a set in cycle r+4
+    stream.packet(sets[2])
+    stream.idle(8)
+    stream.packet(refused)
+    stream.idle()
+    after = stream.reset(3)
+    stream.idle_until(after)
+    stream.packet(sets[4])
+    stream.strobe()
+    stream.idle(4)
+    stream.pair()
+    stream.idle(LATENCY + 4)
+    return stream
+
+
+def prefix_metrics(block, config, steps):
+    """Forward metrics after the first steps of a block, by listing every path."""
+    metrics = {}
+    for path in np.ndindex(*[4] * steps):
+        energy = sum(config.energies[j] for j in path)
+        if energy > config.bound:
+            continue
+        total = 0
+        for (_, x1, x0), j in zip(block, path):
+            total -= (LABELS[j][0] * int(scale_llr(x1, config.scale))
+                      + LABELS[j][1] * int(scale_llr(x0, config.scale)))
+        metrics[energy] = max(metrics.get(energy, total), total)
+    return metrics
+
+
+def rising_turns(stream):
+    start(stream)
+
+    # Four steps that favour amplitude index 3 weakly, with bit 0 held at +7, then index 0
+    # Under (5, 6, 7) the metric rises through zero from state 26 to state 27 at step 4. Under
+    # (1, 4, 7) states 23 and 24 are invalid at step 4 while 22 and 25 are valid, and the metric
+    # of 22 is below zero. The posterior's unwrap must take the right state below in both.
+    block = [(0, -2, 7)] * 4 + [(0, 7, 7)] * (STEPS - 4)
+    turn = Config(5, 6, 7, 31, 8)
+    gap = Config(1, 4, 7, 31, 8)
+    alpha = prefix_metrics(block, turn, 4)
+    if not (alpha.get(26, 0) < 0 <= alpha.get(27, -1) and alpha[28] == max(alpha.values())):
+        sys.exit(f"rising_turns: no turn at state 27 under {turn} ({alpha})")
+    alpha = prefix_metrics(block, gap, 4)
+    if 23 in alpha or 24 in alpha or 25 not in alpha or alpha.get(22, 0) >= 0:
+        sys.exit(f"rising_turns: no gap at states 23 and 24 under {gap} ({alpha})")
+    for config in (turn, gap):
+        stream.configure(config)
+        stream.pair(words=interleave([[block, block], [block, block]]))
+    stream.idle(LATENCY + 4)
+    return stream
+
+
 def single_source_steps(config, state, branch):
     """Steps after which a forward state is reachable through one branch alone."""
     energy = config.energies
@@ -489,9 +685,7 @@ def single_source_steps(config, state, branch):
     return steps
 
 
-def single_source():
-    stream = Stream("single_source", 6, "state 28 reached through the E3 branch alone, on both "
-                    "lanes")
+def single_source(stream):
     start(stream)
 
     # Send four amplitudes of energy 7 first, so that the best path passes state 28 at step 4
@@ -510,12 +704,11 @@ def single_source():
     return stream
 
 
-def random_traffic(index):
-    stream = Stream(f"random_{index}", 10 + index, "random mixed traffic with gaps, errors, "
-               "packets and strobes")
+def random_traffic(stream, index):
     rng = stream.rng
+    base = stream.cycle
     start(stream)
-    budget = 2800
+    budget = base + 2800
     resets = 1 if index > 1 else 0
     while stream.cycle < budget:
         roll = rng.random()
@@ -544,7 +737,7 @@ def random_traffic(index):
                 stream.packet(config, first=1)
         elif roll < 0.95:
             stream.data(int(rng.integers(1, 4)))
-        elif resets and stream.cycle > 1000:
+        elif resets and stream.cycle > base + 1000:
             after = stream.reset(int(rng.integers(3, 7)), busy=bool(rng.random() < 0.5))
             stream.idle_until(after)
             resets -= 1
@@ -553,22 +746,53 @@ def random_traffic(index):
 
         # Strobes at random cycles, independent of the words
         for _ in range(rng.poisson(0.8)):
-            stream.strobe(int(rng.integers(max(0, stream.cycle - 64), stream.cycle + 1)))
+            stream.strobe(int(rng.integers(max(base, stream.cycle - 64), stream.cycle + 1)))
     stream.idle(LATENCY + PAIR_WORDS + 4)
     return stream
 
 
+# Name: seed, summary and body of each case
+RANDOM = "random mixed traffic with gaps, errors, packets and strobes"
 CASES = {
-    "workload": workload,
-    "config_sweep": config_sweep,
-    "extremes": extremes,
-    "errors": errors,
-    "reset": reset,
-    "random_1": lambda: random_traffic(1),
-    "random_2": lambda: random_traffic(2),
-    "random_3": lambda: random_traffic(3),
-    "single_source": single_source,
+    "workload": (1, "back-to-back pairs of legal blocks on both lanes", workload),
+    "config_sweep": (2, "a set committed at every word position of a pair", config_sweep),
+    "extremes": (3, "bounds, energy tables, scales and LLRs at their limits", extremes),
+    "errors": (4, "protocol errors and packet checks", errors),
+    "reset": (5, "resets in traffic, with the clock stopped and at minimum length", reset),
+    "random_1": (11, RANDOM, lambda stream: random_traffic(stream, 1)),
+    "random_2": (12, RANDOM, lambda stream: random_traffic(stream, 2)),
+    "random_3": (13, RANDOM, lambda stream: random_traffic(stream, 3)),
+    "single_source": (6, "state 28 reached through the E3 branch alone, on both lanes",
+                      single_source),
+    "config_check": (7, "out-of-order tables, out_cfg_err held, where requests meet",
+                     config_check),
+    "ordered_1": (21, "config_sweep and random_1 with every table put in order",
+                  lambda stream: in_order_parts(stream, "config_sweep", "random_1")),
+    "ordered_2": (22, "extremes, errors, reset, random_2, random_3 in order, unwrap pairs",
+                  lambda stream: ordered_2(stream)),
 }
+
+
+def ordered_2(stream):
+    in_order_parts(stream, "extremes", "errors", "reset", "random_2", "random_3")
+    rising_turns(stream)
+
+
+def in_order_parts(stream, *parts):
+    """Cases one after another, each from its own seed, with every table put in order."""
+    stream.ordered = True
+    for part in parts:
+        seed, _, body = CASES[part]
+        stream.rng = np.random.default_rng(seed)
+        body(stream)
+    stream.rng = np.random.default_rng(stream.seed)
+
+
+def build(name):
+    seed, summary, body = CASES[name]
+    stream = Stream(name, seed, summary)
+    body(stream)
+    return stream
 
 
 RULE = "=" * 14 + " " + "=" * 8 + " " + "=" * 6 + " " + "=" * 66
@@ -595,8 +819,18 @@ def write_readme(folder, table):
     for name, cycles, pairs, summary in table:
         lines.append(f"   {name:<14} {cycles:<8} {pairs:<6} {summary}")
     lines.append(f"   {RULE}")
-    lines.append("")
-    lines.append(f"The cases hold {sum(row[1] for row in table)} cycles in all.")
+    lines.extend(["",
+                  "Most packets of the older cases carry energy tables out of order, which the",
+                  "macro rejects. ``ordered_1`` and ``ordered_2`` repeat those cases with every",
+                  "table put in order, changing the fewest energies and then the least, so that",
+                  "their sets are loaded. Each part starts from a reset and from its own case's",
+                  "seed. The parts share two files because the bench takes at most twelve runs.",
+                  "``ordered_2`` ends with one pair under (5, 6, 7) whose LLRs depend on the",
+                  "posterior's turn at state 27, which the turn block of ``extremes`` reached",
+                  "before its table (7, 3, 7) was rejected, and one under (1, 4, 7) whose LLRs",
+                  "depend on its fill over the invalid states 23 and 24.",
+                  "",
+                  f"The cases hold {sum(row[1] for row in table)} cycles in all."])
     (folder / "README.rst").write_text("\n".join(lines) + "\n")
 
 
@@ -609,7 +843,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     table = []
     for name in names:
-        stream = CASES[name]()
+        stream = build(name)
         cycles, pairs = stream.write(args.out)
         table.append((name, cycles, pairs, stream.summary))
     if not args.names:

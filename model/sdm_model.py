@@ -39,6 +39,10 @@ class Config:
     def energies(self):
         return (0, self.e1, self.e2, self.e3)
 
+    @property
+    def rising(self):
+        return 0 < self.e1 < self.e2 < self.e3
+
     def packet(self, key=CONFIG_KEY, reserved=0):
         return ((key << 34) | (reserved << 19) | (self.scale << 14) | (self.bound << 9)
                 | (self.e3 << 6) | (self.e2 << 3) | self.e1)
@@ -52,10 +56,11 @@ def parse_packet(word):
     key = (word >> 34) & 0xFF
     reserved = (word >> 19) & 0x7FFF
     scale = (word >> 14) & 0x1F
-    if key != CONFIG_KEY or reserved != 0 or scale == 0:
+    config = Config(e1=word & 7, e2=(word >> 3) & 7, e3=(word >> 6) & 7,
+                    bound=(word >> 9) & 0x1F, scale=scale)
+    if key != CONFIG_KEY or reserved != 0 or scale == 0 or not config.rising:
         return None
-    return Config(e1=word & 7, e2=(word >> 3) & 7, e3=(word >> 6) & 7,
-                  bound=(word >> 9) & 0x1F, scale=scale)
+    return config
 
 
 def signed(value, bits):
@@ -280,7 +285,8 @@ class Macro:
         self.known = False
         self.pairs = []
         self.outputs = {}
-        self.cfg_errors = set()
+        self.rejected = []
+        self.flag = {}
         self.clear()
 
     def clear(self):
@@ -295,8 +301,14 @@ class Macro:
                 config = committed
         return config
 
+    # out_cfg_err rises for a rejected packet and falls for an accepted one, both at t + 4
     def reject(self, cycle):
-        self.cfg_errors.add(cycle + CFG_ERR_DELAY)
+        self.rejected.append(cycle)
+        self.flag[cycle + CFG_ERR_DELAY] = 1
+
+    def accept(self, cycle, config):
+        self.shadow = config
+        self.flag[cycle + CFG_ERR_DELAY] = 0
 
     def edge(self, n, rst_n, valid, first, cfg, llr, strobe):
         """Advance over edge n; returns whether the internal reset acted at it."""
@@ -311,7 +323,9 @@ class Macro:
             self.known = True
             self.clear()
             self.outputs = {m: word for m, word in self.outputs.items() if m <= n}
-            self.cfg_errors = {m for m in self.cfg_errors if m <= n}
+            self.rejected = [t for t in self.rejected if t + CFG_ERR_DELAY <= n]
+            self.flag = {m: level for m, level in self.flag.items() if m <= n}
+            self.flag[n + 1] = 0
             return True
         if not self.known:
             return False
@@ -338,7 +352,7 @@ class Macro:
             if config is None:
                 self.reject(n)
             else:
-                self.shadow = config
+                self.accept(n, config)
         elif valid and first:
             self.current = Pair(n, self.active_for(n), [llr])
             self.pairs.append(self.current)
@@ -408,6 +422,7 @@ class Expected:
     stats: list
     started: list
     reset_edges: list
+    rejected: list
 
 
 def simulate(rst_n, in_valid, in_first, in_cfg, in_llr, dec_frame_start, strict=True):
@@ -448,8 +463,12 @@ def simulate(rst_n, in_valid, in_first, in_cfg, in_llr, dec_frame_start, strict=
         out_llr[m] = words[index[p]][word]
         if word == 0:
             pair_start[macro.pairs[p].start] = 1
-    for m in macro.cfg_errors:
-        if m < cycles:
-            out_cfg_err[m] = 1
+
+    # The flag holds its level between changes
+    level = 0
+    for m in range(cycles):
+        level = macro.flag.get(m, level)
+        out_cfg_err[m] = level
+    rejected = [t for t in macro.rejected if t + CFG_ERR_DELAY < cycles]
     return Expected(check, out_valid, out_first, out_err, out_cfg_err, out_llr, pair_start,
-                    pairs, stats, macro.pairs, reset_edges)
+                    pairs, stats, macro.pairs, reset_edges, rejected)
