@@ -33,6 +33,7 @@ module sdm #(
   logic [13:0]     active_trellis;
   logic [4:0]      next_scale;
   logic            packet_reject;
+  logic            packet_accept;
   logic            frame_start_east;
 
   logic            word_valid;
@@ -111,6 +112,7 @@ module sdm #(
     .port_llr       (port_llr),
     .frame_start    (frame_start_east),
     .packet_reject  (packet_reject),
+    .packet_accept  (packet_accept),
     .active_trellis (active_trellis),
     .next_scale     (next_scale)
   );
@@ -180,6 +182,7 @@ module sdm #(
     .engine_err    (engine_err),
     .engine_llr    (engine_llr),
     .packet_reject (packet_reject),
+    .packet_accept (packet_accept),
     .out_valid     (out_valid),
     .out_first     (out_first),
     .out_err       (out_err),

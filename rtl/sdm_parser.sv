@@ -14,6 +14,7 @@ module sdm_parser (
   input  logic        frame_start,
 
   output logic        packet_reject,
+  output logic        packet_accept,
   output logic [13:0] active_trellis,
   output logic [4:0]  next_scale
 );
@@ -23,6 +24,7 @@ module sdm_parser (
 
   logic        packet;
   logic        packet_bad;
+  logic        table_bad;
   logic        accept_1;
   logic        accept_2;
   logic        accept_3;
@@ -38,10 +40,15 @@ module sdm_parser (
   logic [18:0] active_set;
 
   // Check the packet in the port register
+  // The energy table must rise strictly from zero, 0 < E_1 < E_2 < E_3.
   assign packet = port_valid & port_cfg;
+  assign table_bad = (port_llr[2:0] == 3'd0)
+                   | (port_llr[5:3] <= port_llr[2:0])
+                   | (port_llr[8:6] <= port_llr[5:3]);
   assign packet_bad = (port_llr[41:34] != PACKET_KEY)
                     | (port_llr[33:19] != 15'd0)
                     | (port_llr[18:14] == 5'd0)
+                    | table_bad
                     | port_first
                     | port_in_pair;
 
@@ -59,6 +66,8 @@ module sdm_parser (
     if (packet)
       fields_1 <= port_llr[18:0];
   end
+
+  assign packet_accept = accept_1;
 
   // Delay accepted packets to the commit edge
   // A strobe in cycle t commits at edge t + 4, the last edge before pairs from cycle
