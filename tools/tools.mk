@@ -44,12 +44,13 @@ equiv: $(EQUIV_NETLIST)
 	tclsh tools/equiv/run.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(ENGINES) $(THREADS) $(ASAP7_SS_LIBS) -- $(RTL_FILES)
 
 # Equivalence of a layout netlist with register copies and the synthesized netlist
-CLONED_NETLIST ?= $(BUILD_DIR)/4_place.v
+CLONED_NETLIST ?= $(LAYOUT_NETLIST)
+CHANGE_TABLE ?= $(if $(filter change,$(FLOW)),$(BUILD_DIR)/change_table.tsv,none)
 CLONES_DIR = $(BUILD_DIR)/equiv-clones
 
 .PHONY: equiv-clones
 equiv-clones: $(SYNTH_NETLIST)
-	tclsh tools/equiv/clones.tcl $(SYNTH_NETLIST) $(CLONED_NETLIST) $(CLONES_DIR) $(THREADS) $(ASAP7_SS_LIBS)
+	tclsh tools/equiv/clones.tcl --change-table $(CHANGE_TABLE) $(SYNTH_NETLIST) $(CLONED_NETLIST) $(CLONES_DIR) $(THREADS) $(ASAP7_SS_LIBS)
 
 # Simulation of the testbench runs that design.json lists, one run a plusargs entry
 SIM_DIR = $(BUILD_DIR)/sim

@@ -5,7 +5,7 @@
 # same case then runs on the RTL for the comparison of the reset's early edges.
 XPROP_NETLIST ?= $(BUILD_DIR)/sdm.v
 XPROP_DIR = $(BUILD_DIR)/sim-xprop
-XPROP_CASES ?= workload reset errors
+XPROP_CASES ?= workload reset errors config_check ordered_1 ordered_2
 XPROP_THREADS = $(shell n=$(THREADS); echo $$(( n < 3 ? n : 3 )))
 XPROP_BENCH = $(BENCH_FILES) tb/sdm_xprop_check.sv
 XPROP_SIM = $(SIM) sim --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) --seed $(SIM_SEED) --top $(BENCH_TOP)

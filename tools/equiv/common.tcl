@@ -30,7 +30,7 @@ proc write_text {path text} {
 
 # Remove the scan outputs from a netlist, keeping them as inner nets, and drop the cells that
 # have no logic
-proc strip_ports {source target ports} {
+proc strip_ports {source target ports {changes {}}} {
     set text [read_text $source]
     if {![regexp -indices {module\s+sdm\s*\(([^)]*)\)\s*;} $text whole list]} {
         fail "no module sdm header in $source"
@@ -45,7 +45,7 @@ proc strip_ports {source target ports} {
     if {$taps} {
         puts "equiv: $taps tap, filler and decap cells left out of [file tail $source]"
     }
-    set text [strip_spares $text $source]
+    set text [strip_spares $text $source $changes]
     foreach port $ports {
         set count [regsub -line "^(\\s*)output(\\s+(?:\\\[\[^\\\]\]*\\\]\\s*)?)$port\\s*;" $text "\\1wire\\2$port;" text]
         if {$count != 1} {
@@ -55,50 +55,225 @@ proc strip_ports {source target ports} {
     write_text $target $text
 }
 
-# Leave out the spare cells, after checking that none of their outputs reaches a functional cell
-# A spare whose outputs drive nothing but other spares cannot change an output or a register, so
-# the proof holds without it. Its inputs are tied or on the clock and add no logic.
-proc strip_spares {text source} {
-    set pattern {^\s*\w+\s+\\?spare_\S+\s*\([^;]*\)\s*;}
-    set blocks [regexp -all -inline -lineanchor -- $pattern $text]
-    if {![llength $blocks]} {
-        return $text
+# Output pins of the kit's cells
+set output_pins {Y QN Q H L CON SN GCLK}
+
+# Connections of a cell as pin and net pairs, with the escapes taken off the nets
+proc pin_nets {pins} {
+    set pairs {}
+    foreach {whole pin net} [regexp -all -inline {\.(\w+)\(\s*([^\s()]+)\s*\)} $pins] {
+        lappend pairs $pin [string map {\\ {}} $net]
     }
-    set outputs {}
-    foreach block $blocks {
-        foreach {whole pin net} [regexp -all -inline {\.(Y|QN|Q|H|L|CON|SN)\(\s*([^\s()]+)\s*\)} $block] {
-            dict set outputs $net [lindex $block 1]
+    return $pairs
+}
+
+# Map the cells of a netlist to their type and connections, without the escape of their names
+proc read_cells {text} {
+    set cells {}
+    foreach {whole type name pins} [regexp -all -inline -lineanchor {^\s*(\w+)\s+\\?(\S+)\s*\(([^;]*)\)\s*;} $text] {
+        if {$type ne "module"} {
+            dict set cells $name [list $type [pin_nets $pins]]
         }
     }
-    set count [regsub -all -lineanchor -- $pattern $text "" text]
-    foreach {whole net} [regexp -all -inline {\.\w+\(\s*([^\s()]+)\s*\)} $text] {
+    return $cells
+}
+
+# Read the table of spares that a metal-only change used
+proc read_change_table {path} {
+    set lines [split [string trimright [read_text $path] "\n"] "\n"]
+    if {![string match "spare\tcluster\tfunction\toutput\tinputs*" [lindex $lines 0]]} {
+        fail "$path does not start with the columns spare, cluster, function, output and inputs"
+    }
+    set changes {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line "\t"]
+        if {[llength $fields] < 5} {
+            fail "unparsed line in $path: $line"
+        }
+        lassign $fields spare cluster function output inputs
+        set pairs {}
+        foreach word [split $inputs " "] {
+            if {$word eq ""} {
+                continue
+            }
+            if {![regexp {^(\w+)=(\S+)$} $word whole pin net]} {
+                fail "unparsed input $word of $spare in $path"
+            }
+            lappend pairs $pin [string map {\\ {}} $net]
+        }
+        if {[dict exists $changes $spare]} {
+            fail "$spare is listed twice in $path"
+        }
+        dict set changes $spare [list $function [string map {\\ {}} $output] $pairs]
+    }
+    return $changes
+}
+
+# Keep the spares that the change table lists, and the tie cells on their inputs, and leave out
+# the others after checking that none of their outputs reaches a functional cell
+# A spare whose outputs drive nothing but other spares cannot change an output or a register, so
+# the proof holds without it. Every input of a spare reads a tie, the clock pin of a flop aside,
+# unless the change table lists that input.
+proc strip_spares {text source changes} {
+    set pattern {^\s*\w+\s+\\?spare_\S+\s*\([^;]*\)\s*;}
+    set places [regexp -all -inline -indices -lineanchor -- $pattern $text]
+    if {![llength $places]} {
+        if {[dict size $changes]} {
+            fail "the change table lists [dict size $changes] spares, but [file tail $source] has no spare cells"
+        }
+        return $text
+    }
+
+    # Read the spares and the nets they drive
+    set spares {}
+    set drivers {}
+    foreach place $places {
+        set block [string range $text {*}$place]
+        regexp {^\s*(\w+)\s+\\?(\S+)\s*\(} $block whole type name
+        set pins [pin_nets $block]
+        dict set spares $name [list $type $pins $place]
+        foreach {pin net} $pins {
+            if {$pin in $::output_pins} {
+                dict set drivers $net $name
+            }
+        }
+    }
+
+    # Check each used spare against the change table
+    dict for {name change} $changes {
+        lassign $change function output inputs
+        if {![dict exists $spares $name]} {
+            fail "the change table names $name, which [file tail $source] lacks"
+        }
+        set pins [lindex [dict get $spares $name] 1]
+        set driven [lmap {pin net} $pins { expr {$pin in $::output_pins ? $net : [continue]} }]
+        if {$driven ne [list $output]} {
+            fail "$name ($function) drives [expr {[llength $driven] ? $driven : {no net}}] in [file tail $source], the change table $output"
+        }
+        foreach {pin net} $inputs {
+            if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+                set actual [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : "no net"}]
+                fail "$name/$pin ($function) is on $actual in [file tail $source], the change table has $net"
+            }
+        }
+    }
+
+    # Check that every other input reads a tie
+    dict for {name spare} $spares {
+        lassign $spare type pins
+        set listed [expr {[dict exists $changes $name] ? [lindex [dict get $changes $name] 2] : {}}]
+        foreach {pin net} $pins {
+            if {$pin in $::output_pins || $pin eq "CLK" || [dict exists $listed $pin]} {
+                continue
+            }
+            if {![dict exists $drivers $net] || ![regexp {_tie(lo|hi)_[0-9]+$} [dict get $drivers $net]]} {
+                fail "$name/$pin reads $net in [file tail $source], which is no tie and which the change table does not list"
+            }
+        }
+    }
+
+    # Keep the used spares and their ties
+    set kept {}
+    dict for {name change} $changes {
+        dict set kept $name 1
+        foreach {pin net} [lindex [dict get $spares $name] 1] {
+            if {$pin ni $::output_pins && [dict exists $drivers $net]
+                    && [regexp {_tie(lo|hi)_[0-9]+$} [dict get $drivers $net]]} {
+                dict set kept [dict get $drivers $net] 1
+            }
+        }
+    }
+    set ties [expr {[dict size $kept] - [dict size $changes]}]
+
+    # Set the other spares aside
+    set pieces {}
+    set start 0
+    set outputs {}
+    dict for {name spare} $spares {
+        if {[dict exists $kept $name]} {
+            continue
+        }
+        lassign $spare type pins place
+        lappend pieces [string range $text $start [lindex $place 0]-1]
+        set start [expr {[lindex $place 1] + 1}]
+        foreach {pin net} $pins {
+            if {$pin in $::output_pins} {
+                dict set outputs $net $name
+            }
+        }
+    }
+    lappend pieces [string range $text $start end]
+    set text [join $pieces ""]
+    set count [expr {[dict size $spares] - [dict size $kept]}]
+
+    # Check what the rest reads
+    set loads {}
+    foreach {pin net} [pin_nets $text] {
         if {[dict exists $outputs $net]} {
             fail "spare [dict get $outputs $net] of $source drives $net, which a functional cell reads"
         }
+        dict incr loads $net
+    }
+    dict for {name change} $changes {
+        set output [lindex $change 1]
+        if {![dict exists $loads $output] || [dict get $loads $output] < 2} {
+            fail "$name ([lindex $change 0]) drives $output in [file tail $source], which nothing reads"
+        }
+    }
+    if {[dict size $changes]} {
+        puts "equiv: [dict size $changes] spares of the change table kept with $ties tie cells on their inputs"
     }
     puts "equiv: $count spare cells left out of [file tail $source], none of whose outputs reaches a functional cell"
     return $text
 }
 
-# List the flip-flop instances of a netlist, without the escape of their names
-proc register_names {path} {
-    set names {}
-    foreach {whole name} [regexp -all -inline -line {^\s*(?:SDF|DFF)\w*\s+\\?(\S+)\s*\(} [read_text $path]] {
-        lappend names $name
-    }
-    return $names
-}
-
-# Map the flip-flop instances of a netlist to their clock nets
-proc register_clocks {path} {
-    set clocks {}
-    foreach {whole name pins} [regexp -all -inline -lineanchor {^\s*(?:SDF|DFF)\w*\s+\\?(\S+)\s*\(([^;]*)\);} [read_text $path]] {
-        if {![regexp {\.CLK\(\s*([^\s()]+)\s*\)} $pins match clock]} {
-            fail "$name in $path has no clock pin"
+# Trace the clock of every register and clock gate to its root, the clock port or a clock gate
+# The layout's clock tree gives each leaf a net of its own, so nets cannot be compared. A root
+# is named by the gate, or by the port, with the word inverted after it where an odd number of
+# inverters lies on the way.
+proc clock_roots {cells clock} {
+    set drivers {}
+    dict for {name cell} $cells {
+        foreach {pin net} [lindex $cell 1] {
+            if {$pin in $::output_pins} {
+                dict set drivers $net $name
+            }
         }
-        dict set clocks $name $clock
     }
-    return $clocks
+    set roots {}
+    dict for {name cell} $cells {
+        lassign $cell type pins
+        if {![regexp {^(SDF|DFF|ICG)} $type]} {
+            continue
+        }
+        if {![dict exists $pins CLK]} {
+            fail "$name has no clock pin"
+        }
+        set net [dict get $pins CLK]
+        set inverted 0
+        for {set step 0} {$net ne $clock} {incr step} {
+            if {$step > 100 || ![dict exists $drivers $net]} {
+                fail "the clock of $name does not reach $clock or a clock gate, it stops at $net"
+            }
+            set driver [dict get $drivers $net]
+            lassign [dict get $cells $driver] driver_type driver_pins
+            if {[regexp {^ICG} $driver_type]} {
+                break
+            } elseif {![dict exists $driver_pins A]} {
+                fail "the clock of $name runs through $driver_type $driver, which has no input A"
+            } elseif {[regexp {^(BUF|HB|CKBUF)} $driver_type]} {
+                set net [dict get $driver_pins A]
+            } elseif {[regexp {^(INV|CKINV)} $driver_type]} {
+                set net [dict get $driver_pins A]
+                set inverted [expr {!$inverted}]
+            } else {
+                fail "the clock of $name runs through $driver_type $driver"
+            }
+        }
+        set root [expr {$net eq $clock ? $clock : $driver}]
+        dict set roots $name [expr {$inverted ? "$root inverted" : $root}]
+    }
+    return $roots
 }
 
 # Fill the job template
