@@ -161,3 +161,11 @@ set eco(hold_margin) 2
 
 # Fill, in every flavour so that each gap matches the implant of its neighbours
 set finish(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Metal-only change on the spare cells of release 1.3
+# The change's own nets are routed on these layers, with every other wire of the start layout held
+# in place.
+set change(logic) flow/change_cfg_err.tcl
+set change(prefix) eco
+set change(reset_inverters) {u_sync.rst$*_inverter}
+set change(layers) M2-M5

@@ -1,0 +1,276 @@
+# Metal-only change on spare cells
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+step "load the start layout $::env(SDM_CHANGE_START)"
+read_db $::env(SDM_CHANGE_START)
+read_constraints
+set_parasitics
+set block [ord::get_db_block]
+
+# Net of a pin of an instance, or an error
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "change: [$inst getName]/$pin is on no net"
+  }
+  return [$iterm getNet]
+}
+
+# Registers whose names match a pattern, the register itself first and its copies after it
+proc registers {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isSequential] && [string match $pattern $name]} {
+      lappend found [list [regexp {_clone_[0-9]+$} $name] $name $inst]
+    }
+  }
+  if {![llength $found]} {
+    error "change: no register matches $pattern"
+  }
+  return [lmap entry [lsort -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
+}
+
+proc register {pattern} {
+  return [lindex [registers $pattern] 0]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Where a net is driven from, for the choice of spares
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "change: net [$net getName] has no driver"
+}
+
+# Output of an inverter that the netlist already has on a net, or nothing
+proc inverted {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+      return [pin_net $inst Y]
+    }
+  }
+  return ""
+}
+
+# Internal reset, active high, from the copy nearest to a point
+# Every copy of the reset register drives an inverter, whose output carries the reset.
+proc reset_near {point} {
+  lassign $point x y
+  set best ""
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::change(reset_inverters) [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    lassign [center $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [pin_net $inst Y]
+    }
+  }
+  if {$best eq ""} {
+    error "change: no reset inverter matches $::change(reset_inverters)"
+  }
+  return $best
+}
+
+proc mean_point {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [center $inst] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Free spare of a kind nearest to a point
+proc free_spare {kind point} {
+  lassign $point x y
+  set best ""
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp "^$::spare(prefix)_\[0-9\]+_${kind}_\[0-9\]+\$" $name] || [dict exists $::change_used $name]} {
+      continue
+    }
+    lassign [center $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  if {$best eq ""} {
+    error "change: no free spare of kind $kind"
+  }
+  return $best
+}
+
+# Take a spare for a gate of the change
+# The spare nearest to the drivers of its inputs and to the loads given with -near is taken. Its
+# inputs leave the tie net for the nets given, and its output gets a new net of the gate's name,
+# unless -drives names an existing net. Inputs that the list leaves out stay on their tie.
+proc spare_gate {function kind inputs args} {
+  set near {}
+  set drives ""
+  foreach {option value} $args {
+    switch -- $option {
+      -near {set near $value}
+      -drives {set drives $value}
+      default {error "change: unknown option $option"}
+    }
+  }
+  set insts $near
+  foreach {pin net} $inputs {
+    lappend insts [net_driver $net]
+  }
+  set spare [free_spare $kind [mean_point $insts]]
+  dict set ::change_used [$spare getName] 1
+  $spare setDoNotTouch 0
+  foreach {pin net} $inputs {
+    set iterm [$spare findITerm $pin]
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set output ""
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$drives eq ""} {
+    set drives [odb::dbNet_create [ord::get_db_block] "$::change(prefix)_$function"]
+  }
+  $output connect $drives
+  lappend ::change_table [list [$spare getName] $function [$output getNet] $inputs]
+  return $drives
+}
+
+# Pins where the change takes over the input of registers
+# Where a buffer drives a register's pin alone over a net that reaches the held layers, the
+# change goes in ahead of the buffer, so that the net keeps its wires.
+proc splice_pins {insts pin} {
+  set iterms [lmap inst $insts {$inst findITerm $pin}]
+  while {[llength $iterms] == 1} {
+    set net [[lindex $iterms 0] getNet]
+    set driver [net_driver $net]
+    if {[llength [$net getITerms]] != 2 || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] ||
+        ![reaches_held_layers $net]} {
+      break
+    }
+    set iterms [list [$driver findITerm A]]
+  }
+  return $iterms
+}
+
+proc reaches_held_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set top [[[ord::get_db_tech] findLayer [lindex [split $::change(layers) -] 1]] getRoutingLevel]
+  set shape_iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move pins onto the net of the change
+proc move_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Describe every net by its pins, to find the nets that the change touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [net_signatures]
+set cells_before [llength [$block getInsts]]
+set change_used {}
+set change_table {}
+
+step "map $change(logic)"
+source $change(logic)
+
+# Clear the wires of every net that lost a pin
+# A net that only gains pins keeps its wires, and the router adds a branch to them.
+step "clear the changed nets"
+set changed {}
+set cleared 0
+dict for {name signature} [net_signatures] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+    set net [$block findNet $name]
+    set lost [expr {[dict exists $before $name] &&
+      [llength [lmap pin [dict get $before $name] {expr {$pin in $signature ? [continue] : $pin}}]]}]
+    if {$lost && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    lappend changed $name
+  }
+}
+if {[llength [$block getInsts]] != $cells_before} {
+  error "change: the cell count changed from $cells_before to [llength [$block getInsts]]"
+}
+puts "change: [llength $change_table] spares used, [llength $changed] nets to route, $cleared of them cleared"
+
+# Write the change table and the nets to route
+set channel [open $results_dir/change_table.tsv w]
+puts $channel [join {spare cluster function output inputs x_um y_um} "\t"]
+foreach entry $change_table {
+  lassign $entry name function output inputs
+  regexp "^($::spare(prefix)_\[0-9\]+)_" $name -> cluster
+  set inst [$block findInst $name]
+  lassign [center $inst] x y
+  puts $channel [join [list $name $cluster $function [$output getName] \
+    [join [lmap {pin net} $inputs {format %s=%s $pin [$net getName]}] " "] \
+    [format %.2f [ord::dbu_to_microns $x]] [format %.2f [ord::dbu_to_microns $y]]] "\t"]
+}
+close $channel
+set channel [open $results_dir/change_nets.txt w]
+puts $channel [join $changed "\n"]
+close $channel
+write_def $results_dir/8_change.def
