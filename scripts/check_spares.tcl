@@ -3,6 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$results_dir/9_final.odb"}]
 set record_file $results_dir/spares.tsv
+set table_file $results_dir/change_table.tsv
 set problems {}
 
 proc problem {text} {
@@ -63,7 +64,61 @@ dict for {name inst} $spares {
 }
 puts "check_spares: [dict size $spares] spares, [dict size $record] in the record"
 
-# Check the pins: inputs tied low, flop clocks on the tree, outputs open
+# Read the change table
+# A layout without a change has no table, and then every spare must be unused.
+set used {}
+if {![file exists $table_file]} {
+  puts "check_spares: no change table at $table_file, so every spare must be unused"
+} else {
+  puts "check_spares: reading $table_file"
+  set channel [open $table_file r]
+  set rows [split [string trim [read $channel]] "\n"]
+  close $channel
+  set header [split [lindex $rows 0] "\t"]
+  set columns {}
+  foreach column {spare cluster function output inputs x_um y_um} {
+    set index [lsearch -exact $header $column]
+    if {$index < 0} {
+      puts "SPARES FAIL: $table_file has no column $column"
+      exit 1
+    }
+    dict set columns $column $index
+  }
+  foreach line [lrange $rows 1 end] {
+    set fields [split $line "\t"]
+    if {[llength $fields] != [llength $header]} {
+      puts "SPARES FAIL: unreadable line in $table_file: $line"
+      exit 1
+    }
+    set entry {}
+    dict for {column index} $columns {
+      dict set entry $column [lindex $fields $index]
+    }
+    set inputs {}
+    foreach item [split [dict get $entry inputs] " "] {
+      if {$item eq ""} {
+        continue
+      }
+      if {![regexp {^([A-Za-z0-9_]+)=(.+)$} $item -> pin net]} {
+        puts "SPARES FAIL: unreadable input '$item' in $table_file: $line"
+        exit 1
+      }
+      dict set inputs $pin $net
+    }
+    dict set entry inputs $inputs
+    set name [dict get $entry spare]
+    if {[dict exists $used $name]} {
+      problem "the change table lists $name twice"
+    }
+    dict set used $name $entry
+  }
+  puts "check_spares: the change table uses [dict size $used] spares"
+}
+
+# Check the pins of every spare
+# An unused spare has its inputs on its cluster's tie net, a flop's clock on a leaf of the tree and
+# its output open. A used spare has each input that the table names on that net, the others still
+# tied, and its output on the table's net with at least one load.
 proc driver_name {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -76,25 +131,103 @@ proc driver_name {net} {
   return ""
 }
 
+proc cluster_of {name} {
+  regexp "^($::spare(prefix)_\[0-9\]+)_" $name -> cluster
+  return $cluster
+}
+
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+}
+
+proc is_tied {name net} {
+  return [expr {$net ne "NULL" && [string match [cluster_of $name]_tielo_* [driver_name $net]]}]
+}
+
+proc on_clock_leaf {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [driver_name $net]
+  return [expr {$driver ne "" && ![string match $::spare(prefix)_* $driver]}]
+}
+
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+
+dict for {name entry} $used {
+  if {![dict exists $spares $name]} {
+    problem "the change table names $name, which is no placed spare"
+    dict unset used $name
+    continue
+  }
+  if {[string match *_tielo_* $name]} {
+    problem "the change table names $name, a tie cell of its cluster, which no change may take"
+  }
+  if {[dict get $entry cluster] ne [cluster_of $name]} {
+    problem "the change table puts $name in cluster [dict get $entry cluster]"
+  }
+  set box [[dict get $spares $name] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {abs($x - [dict get $entry x_um]) > 0.01 || abs($y - [dict get $entry y_um]) > 0.01} {
+    problem [format "%s stands at (%.2f, %.2f) um, the change table gives (%s, %s)" $name $x $y \
+      [dict get $entry x_um] [dict get $entry y_um]]
+  }
+}
+
 dict for {name inst} $spares {
   set is_tie [string match *_tielo_* $name]
+  set is_used [dict exists $used $name]
+  set inputs [expr {$is_used ? [dict get $used $name inputs] : {}}]
+  foreach pin [dict keys $inputs] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      problem "the change table names $name/$pin, which is no input of [[$inst getMaster] getName]"
+      dict unset inputs $pin
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isInputSignal]} {
       if {$net eq "NULL"} {
         problem "$name/$pin is open"
-      } elseif {$pin eq "CLK"} {
-        set driver [driver_name $net]
-        if {$driver eq "" || [string match $spare(prefix)_* $driver]} {
-          problem "$name/$pin is not on the clock tree ([$net getName])"
+      } elseif {[dict exists $inputs $pin]} {
+        set wanted [dict get $inputs $pin]
+        if {[$net getName] ne $wanted} {
+          if {[is_tied $name $net]} {
+            problem "$name/$pin is on its tie net [$net getName], the change table gives $wanted"
+          } else {
+            problem "$name/$pin is on [$net getName], the change table gives $wanted"
+          }
         }
-      } elseif {![string match $spare(prefix)_*_tielo_* [driver_name $net]]} {
-        problem "$name/$pin is not tied ([$net getName])"
+        if {$pin eq "CLK" && ![on_clock_leaf $net]} {
+          problem "$name/$pin is not on a leaf of the clock tree ([$net getName])"
+        }
+      } elseif {$pin eq "CLK"} {
+        if {![on_clock_leaf $net]} {
+          problem "$name/$pin is not on a leaf of the clock tree ([$net getName])"
+        }
+      } elseif {![is_tied $name $net]} {
+        if {$is_used} {
+          problem "$name/$pin is on [$net getName], which the change table leaves out, not on its cluster's tie net"
+        } else {
+          problem "$name/$pin is not tied to its cluster ([$net getName])"
+        }
       }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      if {$is_tie} {
+    } elseif {[$iterm isOutputSignal]} {
+      if {$is_used} {
+        set wanted [dict get $used $name output]
+        if {[net_name $net] ne $wanted} {
+          problem "$name/$pin is on [net_name $net], the change table gives $wanted"
+        } elseif {![load_count $net]} {
+          problem "$name/$pin drives no load on $wanted"
+        }
+      } elseif {$net eq "NULL"} {
+        continue
+      } elseif {$is_tie} {
         foreach load [$net getITerms] {
           if {![string match $spare(prefix)_* [[$load getInst] getName]]} {
             problem "$name drives [[$load getInst] getName], which is no spare"
@@ -103,16 +236,17 @@ dict for {name inst} $spares {
         if {[llength [$net getBTerms]]} {
           problem "$name drives a port"
         }
-      } elseif {$loads} {
-        problem "$name/$pin drives $loads loads"
+      } elseif {[load_count $net]} {
+        problem "$name/$pin drives [load_count $net] loads but is not in the change table"
       }
     }
   }
 }
 
-# Gather the clusters and the kinds that each holds
+# Gather the clusters, the kinds that each holds and the kinds that each has left
 set clusters {}
 set kinds {}
+set kinds_left {}
 dict for {name inst} $spares {
   if {![regexp "^$spare(prefix)_(\[0-9\]+)_(\[a-z0-9\]+)_\[0-9\]+$" $name -> cluster kind]} {
     problem "$name does not read as cluster, kind and index"
@@ -128,6 +262,9 @@ dict for {name inst} $spares {
   }
   if {$kind ne "tielo"} {
     dict set kinds $kind $cluster 1
+    if {![dict exists $used $name]} {
+      dict set kinds_left $kind $cluster 1
+    }
   }
 }
 
@@ -153,14 +290,38 @@ proc unit_of {name} {
   return ""
 }
 
-# Measure each standard cell's reach to the nearest cluster with each kind
-set reach [ord::microns_to_dbu $spare(reach)]
-set groups {}
-dict for {kind holders} $kinds {
-  dict lappend groups [lsort [dict keys $holders]] $kind
+# Group the kinds by the clusters that hold them, so that each set of clusters is measured once
+proc kind_groups {holders_by_kind} {
+  set groups {}
+  dict for {kind holders} $holders_by_kind {
+    dict lappend groups [lsort [dict keys $holders]] $kind
+  }
+  return $groups
 }
+set groups [kind_groups $kinds]
+set groups_left [kind_groups $kinds_left]
+foreach kind [dict keys $kinds] {
+  if {![dict exists $kinds_left $kind]} {
+    dict lappend groups_left {} $kind
+  }
+}
+
+proc nearest {holders x y} {
+  set best inf
+  foreach cluster $holders {
+    lassign [dict get $::clusters $cluster] x0 y0 x1 y1
+    set best [expr {min($best, max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1))}]
+  }
+  return $best
+}
+
+# Measure each standard cell's reach to the nearest cluster with each kind
+# The rule holds for the spares as placed. The reach of the free spares is measured alike for
+# the report alone.
+set reach [ord::microns_to_dbu $spare(reach)]
 set cells 0
 set worst 0
+set worst_left {}
 set unit_clusters {}
 set unit_reach [ord::microns_to_dbu 10]
 foreach inst [$block getInsts] {
@@ -175,20 +336,17 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   dict for {holders group_kinds} $groups {
-    set best inf
-    set best_cluster ""
-    foreach cluster $holders {
-      lassign [dict get $clusters $cluster] x0 y0 x1 y1
-      set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
-      if {$distance < $best} {
-        set best $distance
-        set best_cluster $cluster
-      }
-    }
+    set best [nearest $holders $x $y]
     set worst [expr {max($worst, $best)}]
     if {$best > $reach} {
       problem [format "%s at (%.1f, %.1f) um is %.1f um from the nearest %s" $name [ord::dbu_to_microns $x] \
         [ord::dbu_to_microns $y] [ord::dbu_to_microns $best] [join $group_kinds /]]
+    }
+  }
+  dict for {holders group_kinds} $groups_left {
+    set best [nearest $holders $x $y]
+    if {![dict exists $worst_left $holders] || $best > [lindex [dict get $worst_left $holders] 0]} {
+      dict set worst_left $holders [list $best $name $x $y]
     }
   }
   if {[$master isSequential]} {
@@ -206,26 +364,103 @@ foreach inst [$block getInsts] {
 puts [format "check_spares: %d standard cells, each within %.1f um of every kind (reach %.1f um)" $cells \
   [ord::dbu_to_microns $worst] $spare(reach)]
 
-# Print the count by kind, and the clusters in each unit's region
-set counts {}
+# Print the spares used and left by kind
+set placed {}
+set taken {}
 dict for {name inst} $spares {
   regexp "^$spare(prefix)_\[0-9\]+_(\[a-z0-9\]+)_" $name -> kind
-  dict incr counts "$kind [[$inst getMaster] getName]"
+  set key [list $kind [[$inst getMaster] getName]]
+  dict incr placed $key
+  dict incr taken $key 0
+  if {[dict exists $used $name]} {
+    dict incr taken $key
+  }
 }
 puts "check_spares: spares by kind"
-dict for {key count} [lsort -stride 2 $counts] {
-  puts [format "  %-8s %-22s %4d" {*}$key $count]
+puts [format "  %-8s %-22s %6s %6s %6s" kind cell placed used left]
+dict for {key count} [lsort -stride 2 $placed] {
+  set taken_count [dict get $taken $key]
+  puts [format "  %-8s %-22s %6d %6d %6d" {*}$key $count $taken_count [expr {$count - $taken_count}]]
 }
-puts "check_spares: clusters with registers of each unit within 10 um"
+puts [format "  %-31s %6d %6d %6d" all [dict size $spares] [dict size $used] [expr {[dict size $spares] - [dict size $used]}]]
+
+# Print the clusters in each unit's region with the spares used and left there
+# A cluster near the registers of two units counts in both.
+set unit_keys {}
 foreach unit [lsort [dict keys $units]] {
   foreach engine [expr {$unit in {forward backward posterior engine} ? {0 1} : {{}}}] {
-    set key [string trim "$unit $engine"]
-    set found [expr {[dict exists $unit_clusters $key] ? [lsort [dict keys [dict get $unit_clusters $key]]] : {}}]
-    puts [format "  %-12s %2d  %s" $key [llength $found] $found]
-    if {![llength $found]} {
-      problem "no spare cluster lies within 10 um of a register of $key"
+    lappend unit_keys [string trim "$unit $engine"]
+  }
+}
+set kind_names [lsort [dict keys $kinds]]
+puts "check_spares: clusters with registers of each unit within 10 um, spares used and left there"
+puts [format "  %-12s %8s %5s %5s  %s" unit clusters used left clusters]
+set left_rows {}
+foreach key $unit_keys {
+  set found [expr {[dict exists $unit_clusters $key] ? [lsort [dict keys [dict get $unit_clusters $key]]] : {}}]
+  if {![llength $found]} {
+    problem "no spare cluster lies within 10 um of a register of $key"
+  }
+  set used_count 0
+  set left_count 0
+  set left_kinds {}
+  dict for {name inst} $spares {
+    if {![regexp "^$spare(prefix)_(\[0-9\]+)_(\[a-z0-9\]+)_" $name -> cluster kind] || $cluster ni $found ||
+        $kind eq "tielo"} {
+      continue
+    }
+    if {[dict exists $used $name]} {
+      incr used_count
+    } else {
+      incr left_count
+      dict incr left_kinds $kind
     }
   }
+  puts [format "  %-12s %8d %5d %5d  %s" $key [llength $found] $used_count $left_count $found]
+  lappend left_rows [list $key $left_kinds]
+}
+puts "check_spares: spares left in each unit's clusters by kind"
+puts [format "  %-12s%s" unit [join [lmap kind $kind_names {format %9s $kind}] ""]]
+foreach row $left_rows {
+  lassign $row key left_kinds
+  puts [format "  %-12s%s" $key [join [lmap kind $kind_names {
+    format %9d [expr {[dict exists $left_kinds $kind] ? [dict get $left_kinds $kind] : 0}]
+  }] ""]]
+}
+
+# Print each used spare with its function
+if {[dict size $used]} {
+  puts "check_spares: spares used by the change"
+  dict for {name entry} [lsort -stride 2 $used] {
+    regexp "^$spare(prefix)_(\[0-9\]+)_" $name -> cluster
+    set in_units {}
+    foreach key $unit_keys {
+      if {[dict exists $unit_clusters $key $cluster]} {
+        lappend in_units $key
+      }
+    }
+    puts [format "  %-22s %-26s %s" $name [dict get $entry function] [expr {[llength $in_units] ? [join $in_units ", "] : "no unit"}]]
+  }
+}
+
+# Print the reach of the spares left
+puts "check_spares: reach of the spares left, worst distance of a standard cell to a cluster with a free"
+puts "  spare of each kind, for information (the $spare(reach) um rule applies to the spares as placed)"
+puts [format "  %-8s %8s %9s  %s" kind clusters reach "farthest cell"]
+foreach kind $kind_names {
+  set holders ""
+  dict for {group_holders group_kinds} $groups_left {
+    if {$kind in $group_kinds} {
+      set holders $group_holders
+    }
+  }
+  if {![llength $holders]} {
+    puts [format "  %-8s %8d %9s" $kind 0 none]
+    continue
+  }
+  lassign [dict get $worst_left $holders] distance name x y
+  puts [format "  %-8s %8d %6.1f um  %s at (%.1f, %.1f) um" $kind [llength $holders] [ord::dbu_to_microns $distance] \
+    [string map {\\ {}} $name] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 if {[llength $problems]} {

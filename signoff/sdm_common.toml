@@ -118,10 +118,10 @@ needs = ["$build/9_final.odb", "$build/handoff/sdm_SS.spef", "$build/handoff/sdm
 
 [[fault]]
 name = "clone_input_moved"
-build = "python3 tests/faults/clone_input_moved.py $build/4_place.v u_engine_0.u_schedule.backward_step u_engine_0.u_schedule.read_"
+build = "python3 tests/faults/clone_input_moved.py $build/9_final.v u_engine_0.u_schedule.backward_step u_engine_0.u_schedule.read_"
 command = "make equiv-clones THREADS=2 DESIGN=$level"
 says = "EQUIV FAIL"
-needs = ["$build/4_place.v", "$build/synth/sdm.v"]
+needs = ["$build/9_final.v", "$build/synth/sdm.v"]
 
 [[fault]]
 name = "shortened_output_arc"
@@ -163,3 +163,18 @@ build = "python3 tests/faults/xprop_unloaded_copy.py $build/sdm.v u_engine_0.u_f
 command = "make sim-xprop AS_BUILT=1 THREADS=2 DESIGN=$level"
 says = "u_forward.u_set_gate.u_gate.u_cell has an unknown enable"
 needs = ["$build/sdm.v"]
+
+[[fault]]
+name = "spare_input_tied"
+build = "make fault-db FAULT=spare_input_tied THREADS=2 DESIGN=$level"
+command = "make spare-check AS_BUILT=1 THREADS=2 DESIGN=$level"
+says = "is on its tie net"
+needs = ["$build/9_final.odb", "$build/spares.tsv", "$build/change_table.tsv"]
+
+[[fault]]
+name = "change_flop_swapped"
+build = "python3 tests/faults/change_flop_swapped.py $build/change_table.tsv"
+command = "make change-paths AS_BUILT=1 THREADS=2 DESIGN=$level"
+says = "(transport_cfg_accept): no setup path"
+needs = ["$build/9_final.odb", "$build/change_table.tsv", "$build/handoff/sdm_SS.spef",
+         "$build/handoff/sdm_TT.spef", "$build/handoff/sdm_FF.spef"]
