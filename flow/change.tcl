@@ -119,6 +119,19 @@ proc free_spare {kind point} {
   return $best
 }
 
+# Check that a spare flop's clock comes from the clock port through buffers and inverters alone
+# A leaf behind a clock gate would stop the new register whenever that gate is closed.
+proc check_free_clock {inst} {
+  set net [pin_net $inst CLK]
+  while {![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      error "change: [$inst getName] is clocked through [$driver getName], not from the clock port alone"
+    }
+    set net [pin_net $driver A]
+  }
+}
+
 # Take a spare for a gate of the change
 # The spare nearest to the drivers of its inputs and to the loads given with -near is taken. Its
 # inputs leave the tie net for the nets given, and its output gets a new net of the gate's name,
@@ -138,6 +151,9 @@ proc spare_gate {function kind inputs args} {
     lappend insts [net_driver $net]
   }
   set spare [free_spare $kind [mean_point $insts]]
+  if {[[$spare getMaster] isSequential]} {
+    check_free_clock $spare
+  }
   dict set ::change_used [$spare getName] 1
   $spare setDoNotTouch 0
   foreach {pin net} $inputs {
@@ -246,6 +262,9 @@ dict for {name signature} [net_signatures] {
     set lost [expr {[dict exists $before $name] &&
       [llength [lmap pin [dict get $before $name] {expr {$pin in $signature ? [continue] : $pin}}]]}]
     if {$lost && [$net getWire] ne "NULL"} {
+      if {[reaches_held_layers $net]} {
+        error "change: $name loses a pin and has wires above $::change(layers), which the change holds"
+      }
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
