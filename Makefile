@@ -247,6 +247,7 @@ picture: $(RESULTS)/4_place.png $(RESULTS)/9_final.png
 .PHONY: runs-picture
 runs-picture: $(RESULTS)/9_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_final.def PICTURE_PNG=runs/layout$(DESIGN_SUFFIX).png PICTURE_WIDTH=720 \
+	    $(if $(filter change,$(FLOW)),PICTURE_CHANGE_TABLE=$(RESULTS)/change_table.tsv) \
 	    $(OPENROAD) -exit -no_splash scripts/picture.tcl
 
 # Stage and clone reports of the final design, committed under runs/
@@ -290,7 +291,7 @@ FLOORPLAN_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 .PHONY: floorplan-picture
 floorplan-picture: $(RESULTS)/9_final.odb scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(RESULTS)/9_final.def $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
-	    --png $(FLOORPLAN_PNG) --width 1200
+	    --png $(FLOORPLAN_PNG) --width 1200 $(if $(filter change,$(FLOW)),--change-table $(RESULTS)/change_table.tsv)
 
 # GDS of the final design, merged with the cells' layouts
 $(RESULTS)/sdm.gds: $(RESULTS)/9_final.odb scripts/merge_gds.py

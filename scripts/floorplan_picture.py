@@ -23,6 +23,7 @@ ENGINE_1_TINT = 0.55
 OTHER = ("other", "clock tree, repair buffers", "#b0b0b0")
 MACRO_COLOUR = "#505050"
 CHANNEL_COLOUR = "#808080"
+USED_SPARE_COLOUR = "#ff0000"
 INK_COLOUR = "#000000"
 
 
@@ -174,7 +175,7 @@ def rgb(text, share=0.0):
     return (channels[0] << 16) | (channels[1] << 8) | channels[2]
 
 
-def draw(design, masters, units, png, width):
+def draw(design, masters, units, png, width, used=()):
     layout = db.Layout()
     layout.dbu = 1.0 / design["dbu"]
     micron = design["dbu"]
@@ -189,6 +190,7 @@ def draw(design, masters, units, png, width):
     styles[OTHER[0]] = (rgb(OTHER[2]), 0)
     styles["macro"] = (rgb(MACRO_COLOUR), 0)
     styles["channel"] = (rgb(CHANNEL_COLOUR), 5)
+    styles["used"] = (rgb(USED_SPARE_COLOUR), 0)
     for key in ("pin", "die", "text"):
         styles[key] = (rgb(INK_COLOUR), 0)
     styles["macro_text"] = (rgb(INK_COLOUR, 1.0), 0)
@@ -211,6 +213,16 @@ def draw(design, masters, units, png, width):
         top.shapes(layers[key]).insert(db.Box(x, y, x + cell_width, y + cell_height))
         if master["block"]:
             macros.append((name, db.Box(x, y, x + cell_width, y + cell_height)))
+
+    # Mark the spares that a change uses, larger than the cells so that they show
+    for name in used:
+        if name not in design["components"]:
+            sys.exit(f"floorplan_picture: the change table names {name}, which the DEF lacks")
+        master_name, x, y, _ = design["components"][name]
+        cell_width, cell_height = (round(size * micron) for size in masters[master_name]["size"])
+        box = db.Box(x, y, x + cell_width, y + cell_height).enlarged(micron)
+        top.shapes(layers["used"]).insert(box)
+        counts["used"] += 1
 
     # Pin channels, pins and the die
     for x0, y0, x1, y1 in design["channels"]:
@@ -239,6 +251,8 @@ def draw(design, masters, units, png, width):
     column = die.width() // 3
     entries = [(key, title) for key, title, _, _ in UNITS]
     entries += [(OTHER[0], OTHER[1]), ("macro", "SRAM macro"), ("channel", "pin channel")]
+    if used:
+        entries.append(("used", "spare used by the change"))
     notes = ["left swatch engine 0 (lane 0), right swatch engine 1 (lane 1)"]
     for index, (key, title) in enumerate(entries):
         x = die.left + (index % 3) * column
@@ -287,7 +301,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--change-table", help="change table whose spares are marked")
     arguments = parser.parse_args()
+    used = []
+    if arguments.change_table:
+        with open(arguments.change_table) as table:
+            rows = [line.rstrip("\n").split("\t") for line in table if line.strip()]
+        if not rows or rows[0][0] != "spare":
+            sys.exit(f"floorplan_picture: {arguments.change_table} has no spare column")
+        used = [row[0] for row in rows[1:]]
 
     # Read the cells and the placed design
     print(f"floorplan_picture: reading {arguments.def_file}")
@@ -298,7 +320,7 @@ def main():
     units, named = assign_units(design, masters)
     print(f"floorplan_picture: {len(design['components'])} instances, {named} named by unit, "
           f"{len(units) - named} more given the unit of the cells they feed")
-    counts = draw(design, masters, units, arguments.png, arguments.width)
+    counts = draw(design, masters, units, arguments.png, arguments.width, used)
     print("floorplan_picture: " + ", ".join(f"{key} {count}" for key, count in sorted(counts.items())))
     expected = ["macro"] + [key for key, *_ in UNITS] + [key + "_1" for key in ENGINE_UNITS]
     if any(not counts.get(key) for key in expected):

@@ -23,6 +23,18 @@ proc draw_picture {} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
 
+  # Highlight the spares that a change uses and the nets that it adds
+  if {[info exists ::env(PICTURE_CHANGE_TABLE)]} {
+    set table [open $::env(PICTURE_CHANGE_TABLE) r]
+    gets $table
+    while {[gets $table line] >= 0} {
+      lassign [split $line "\t"] spare cluster function net
+      select -type Inst -name $spare -highlight 0
+      select -type Net -name $net -highlight 1
+    }
+    close $table
+  }
+
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
   save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
