@@ -42,14 +42,13 @@ set table_bad [spare_gate table_bad inverter [list A $table_good]]
 
 # Reject a packet with a bad table and accept only a good one
 # The multiplexer cell serves as an AND gate with its second pair on the tie, and as an OR gate
-# with a tie-high cell on its second pair.
+# with both inputs of its second pair on the same net.
 set accept_pins [splice_pins $accept D]
 set reject_pins [splice_pins [list $reject] D]
 set accept_old [[lindex $accept_pins 0] getNet]
 set reject_old [[lindex $reject_pins 0] getNet]
 set accept_new [spare_gate accept_1_d mux [list A1 $accept_old A2 $table_good] -near $accept]
-set tie_high [spare_gate reject_tie tiehi {} -near [list $reject]]
-set reject_new [spare_gate packet_reject_d mux [list A1 $accept_old A2 $table_bad B1 $reject_old B2 $tie_high] \
+set reject_new [spare_gate packet_reject_d mux [list A1 $accept_old A2 $table_bad B1 $reject_old B2 $reject_old] \
   -near [list $reject]]
 move_pins $accept_pins $accept_new
 move_pins $reject_pins $reject_new
