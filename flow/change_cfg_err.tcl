@@ -54,10 +54,14 @@ move_pins $accept_pins $accept_new
 move_pins $reject_pins $reject_new
 
 # Carry the accept to the east edge in a spare register
-# The spare's clock pin is on a tree leaf already, and its scan pins stay on the tie.
+# The spare's clock pin is on a tree leaf already, and its scan pins stay on the tie. A spare
+# buffer a third of the way east splits the long D net, which a NOR2 alone drives too slowly.
 set accept_qn [pin_net [lindex $accept 0] QN]
 set transport_d [spare_gate transport_cfg_accept_d nor [list A $accept_qn B [reset_near [center [lindex $accept 0]]]]]
-set transport_n [spare_gate transport_cfg_accept_n flop [list D $transport_d] -near [list $error_flag]]
+set transport_nor [net_driver $transport_d]
+set transport_far [spare_gate transport_cfg_accept_d_far buffer [list A $transport_d] \
+  -near [list $transport_nor $transport_nor $error_flag]]
+set transport_n [spare_gate transport_cfg_accept_n flop [list D $transport_far] -near [list $error_flag]]
 
 # Hold out_cfg_err until an accepted packet, and clear it with the reset
 set flag_pins [splice_pins [list $error_flag] D]

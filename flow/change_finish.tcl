@@ -19,6 +19,22 @@ foreach corner $kit(corners) {
 }
 report_stage 9_final
 
+# Stop on what the change must not leave behind
+# Release 1.3 met every limit, so any miss here comes from the change.
+set channel [open $reports_dir/9_final.electrical.rpt r]
+set electrical [read $channel]
+close $channel
+if {[string match *VIOLATED* $electrical]} {
+  error "change: slew or capacitance limit missed, see $reports_dir/9_final.electrical.rpt"
+}
+foreach corner $kit(corners) {
+  foreach side {max min} {
+    if {[worst_slack -$side -corner $corner] < 0} {
+      error "change: negative [expr {$side eq "max" ? "setup" : "hold"}] slack at the $corner corner"
+    }
+  }
+}
+
 # Add the route length of each spare's output to the change table
 step "change table"
 set channel [open $results_dir/change_nets.txt r]
