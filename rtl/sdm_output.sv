@@ -22,23 +22,21 @@ module sdm_output (
   logic        transport_first;
   logic        transport_err;
   logic        transport_cfg_err;
-  logic        transport_cfg_accept;
   logic [41:0] transport_llr;
 
   // Carry the stream to the east edge
+  // The configuration error holds from a rejected packet until the next accepted one.
   always_ff @(posedge clk) begin
     if (rst) begin
       transport_valid <= 1'b0;
       transport_first <= 1'b0;
       transport_err <= 1'b0;
       transport_cfg_err <= 1'b0;
-      transport_cfg_accept <= 1'b0;
     end else begin
       transport_valid <= engine_valid;
       transport_first <= engine_first;
       transport_err <= engine_err;
-      transport_cfg_err <= packet_reject;
-      transport_cfg_accept <= packet_accept;
+      transport_cfg_err <= packet_reject | (transport_cfg_err & ~packet_accept);
     end
   end
 
@@ -47,7 +45,6 @@ module sdm_output (
   end
 
   // Register the east pins
-  // out_cfg_err holds from a rejected packet until the next accepted one.
   // The LLR bits are cleared with the reset and whenever the word is not valid,
   // because the transport register may still hold a word from before a reset.
   always_ff @(posedge clk) begin
@@ -61,7 +58,7 @@ module sdm_output (
       out_valid <= transport_valid;
       out_first <= transport_first;
       out_err <= transport_err;
-      out_cfg_err <= transport_cfg_err | (out_cfg_err & ~transport_cfg_accept);
+      out_cfg_err <= transport_cfg_err;
       out_llr <= transport_valid ? transport_llr : 42'd0;
     end
   end
