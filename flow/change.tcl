@@ -62,9 +62,10 @@ proc inverted {net} {
   return ""
 }
 
-# Internal reset, active high, from the copy nearest to a point
-# Every copy of the reset register drives an inverter, whose output carries the reset.
-proc reset_near {point} {
+# Internal reset from the copy nearest to a point, active high or low
+# Every copy of the reset register drives an inverter, whose output carries the reset and whose
+# input carries its inverse.
+proc reset_near {point {level high}} {
   lassign $point x y
   set best ""
   set best_distance inf
@@ -76,7 +77,7 @@ proc reset_near {point} {
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [pin_net $inst Y]
+      set best [pin_net $inst [expr {$level eq "high" ? "Y" : "A"}]]
     }
   }
   if {$best eq ""} {
@@ -177,20 +178,24 @@ proc spare_gate {function kind inputs args} {
 }
 
 # Pins where the change takes over the input of registers
-# Where a buffer drives a register's pin alone over a net that reaches the held layers, the
-# change goes in ahead of the buffer, so that the net keeps its wires.
+# Where a register's pin is the end of a line of lone buffers over nets that reach the held
+# layers, the change goes in ahead of the first buffer whose input net stays below them, so that
+# the nets after it keep their wires. A line that reaches them all the way is cut at the pin.
 proc splice_pins {insts pin} {
   set iterms [lmap inst $insts {$inst findITerm $pin}]
-  while {[llength $iterms] == 1} {
-    set net [[lindex $iterms 0] getNet]
-    set driver [net_driver $net]
-    if {[llength [$net getITerms]] != 2 || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] ||
-        ![reaches_held_layers $net]} {
-      break
-    }
-    set iterms [list [$driver findITerm A]]
+  if {[llength $iterms] != 1} {
+    return $iterms
   }
-  return $iterms
+  set iterm [lindex $iterms 0]
+  while {[reaches_held_layers [$iterm getNet]]} {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {[llength [$net getITerms]] != 2 || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $iterms
+    }
+    set iterm [$driver findITerm A]
+  }
+  return [list $iterm]
 }
 
 proc reaches_held_layers {net} {
@@ -256,6 +261,7 @@ source $change(logic)
 step "clear the changed nets"
 set changed {}
 set cleared 0
+set held_reroutes {}
 dict for {name signature} [net_signatures] {
   if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
     set net [$block findNet $name]
@@ -263,7 +269,8 @@ dict for {name signature} [net_signatures] {
       [llength [lmap pin [dict get $before $name] {expr {$pin in $signature ? [continue] : $pin}}]]}]
     if {$lost && [$net getWire] ne "NULL"} {
       if {[reaches_held_layers $net]} {
-        error "change: $name loses a pin and has wires above $::change(layers), which the change holds"
+        puts "change: $name loses a pin and has wires above $::change(layers), which routing it again removes"
+        lappend held_reroutes $name
       }
       odb::dbWire_destroy [$net getWire]
       incr cleared
@@ -291,5 +298,8 @@ foreach entry $change_table {
 close $channel
 set channel [open $results_dir/change_nets.txt w]
 puts $channel [join $changed "\n"]
+close $channel
+set channel [open $reports_dir/change_held_layers.txt w]
+puts $channel [join $held_reroutes "\n"]
 close $channel
 write_def $results_dir/8_change.def

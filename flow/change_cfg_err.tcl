@@ -53,21 +53,18 @@ set reject_new [spare_gate packet_reject_d mux [list A1 $accept_old A2 $table_ba
 move_pins $accept_pins $accept_new
 move_pins $reject_pins $reject_new
 
-# Carry the accept to the east edge in a spare register
-# The spare's clock pin is on a tree leaf already, and its scan pins stay on the tie. A spare
-# buffer a third of the way east splits the long D net, which a NOR2 alone drives too slowly.
-set accept_qn [pin_net [lindex $accept 0] QN]
-set transport_d [spare_gate transport_cfg_accept_d nor [list A $accept_qn B [reset_near [center [lindex $accept 0]]]]]
-set transport_nor [net_driver $transport_d]
-set transport_far [spare_gate transport_cfg_accept_d_far buffer [list A $transport_d] \
-  -near [list $transport_nor $transport_nor $error_flag]]
-set transport_n [spare_gate transport_cfg_accept_n flop [list D $transport_far] -near [list $error_flag]]
-
-# Hold out_cfg_err until an accepted packet, and clear it with the reset
-set flag_pins [splice_pins [list $error_flag] D]
-set flag_old [[lindex $flag_pins 0] getNet]
-set flag_qn [pin_net $error_flag QN]
-set flag_kept [spare_gate out_cfg_err_kept nor [list A $flag_qn B [reset_near [center $error_flag]]] -near [list $error_flag]]
-set flag_n [spare_gate out_cfg_err_d_n aoi21 [list A1 $flag_kept A2 $transport_n B $flag_old] -near [list $error_flag]]
-set flag_new [spare_gate out_cfg_err_d inverter [list A $flag_n] -near [list $error_flag]]
-move_pins $flag_pins $flag_new
+# Hold the configuration error until an accepted packet, and clear it with the reset
+# The flag is held in transport_cfg_err beside the parser, and the line to out_cfg_err at the
+# east edge carries it unchanged, so neither a new register nor a long wire is needed.
+set transport [register u_output.transport_cfg_err$*]
+set transport_pins [splice_pins [list $transport] D]
+set transport_old [[lindex $transport_pins 0] getNet]
+set accept_high [inverted [pin_net [lindex $accept 0] QN]]
+if {$accept_high eq ""} {
+  set accept_high [spare_gate accept_1_high inverter [list A [pin_net [lindex $accept 0] QN]]]
+}
+set held [spare_gate transport_cfg_err_held nor [list A [pin_net $transport QN] B $accept_high] -near [list $transport]]
+set running [reset_near [center $transport] low]
+set transport_new [spare_gate transport_cfg_err_d mux [list A1 $held A2 $running B1 $transport_old B2 $transport_old] \
+  -near [list $transport]]
+move_pins $transport_pins $transport_new
