@@ -320,26 +320,33 @@ for {set bit 0} {$bit < 9} {incr bit} {
   }
 }
 
-# Time the accept through the spare flop to the held error flag
+# Time the accept and the hold loop into transport_cfg_err, which holds the error flag
+# Both reach its D through the spare that the change table gives for that net.
 set accept [registers u_parser.accept_1\$*]
+set transport [lindex [registers u_output.transport_cfg_err\$*] 0]
 set error_flag [lindex [registers u_output.out_cfg_err\$*] 0]
-set flops [dict filter $functions script {function name} {
-  expr {[string match transport_cfg_accept* $function] && [string match $spare(prefix)_*_flop_* $name]}
-}]
-if {[dict size $flops] != 1 || [$block findInst [lindex [dict values $flops] 0]] eq "NULL"} {
-  problem "the change table gives [dict values $flops] for transport_cfg_accept, not one spare flop of the layout"
-  puts $result "path\tu_parser.accept_1 -> transport_cfg_accept/D\tnone\tnone"
-  puts $result "path\ttransport_cfg_accept -> [label $error_flag]/D\tnone\tnone"
+set data_net [[$transport findITerm D] getNet]
+set through ""
+if {$data_net ne "NULL" && [dict exists $driven_by [$data_net getName]]} {
+  set driver [$block findInst [dict get $driven_by [$data_net getName]]]
+  if {$driver ne "NULL" && [$data_net getName] in [lmap iterm [$driver getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}]} {
+    set through [spare_output [$driver getName]]
+  }
+}
+if {$through eq ""} {
+  problem "D of [label $transport] is not driven by a spare of the change table that the layout holds"
+  puts $result "path\t[label [lindex $accept 0]] -> [label $transport]/D\tnone\tnone"
+  puts $result "path\t[label $transport] -> [label $transport]/D (hold loop)\tnone\tnone"
 } else {
-  set flop [lindex [dict values $flops] 0]
-  time_path "[label [lindex $accept 0]] -> $flop/D (transport_cfg_accept)" [clock_pins $accept] {} \
-    [get_pins $flop/D]
-  time_path "$flop (transport_cfg_accept) -> [label $error_flag]/D" [clock_pins [list [$block findInst $flop]]] {} \
-    [get_pins [$error_flag getName]/D]
+  time_path "[label [lindex $accept 0]] -> [label $transport]/D" [clock_pins $accept] $through \
+    [get_pins [$transport getName]/D]
+  time_path "[label $transport] -> [label $transport]/D (hold loop)" [clock_pins [list $transport]] $through \
+    [get_pins [$transport getName]/D]
 }
 
-# Time the loop that holds out_cfg_err
-time_path "[label $error_flag] -> [label $error_flag]/D (hold loop)" [clock_pins [list $error_flag]] {} \
+# Time the line that carries the flag to the east edge, which the change leaves alone
+time_path "[label $transport] -> [label $error_flag]/D" [clock_pins [list $transport]] {} \
   [get_pins [$error_flag getName]/D]
 
 puts $result end

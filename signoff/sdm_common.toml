@@ -172,9 +172,9 @@ says = "is on its tie net"
 needs = ["$build/9_final.odb", "$build/spares.tsv", "$build/change_table.tsv"]
 
 [[fault]]
-name = "change_flop_swapped"
-build = "python3 tests/faults/change_flop_swapped.py $build/change_table.tsv"
+name = "change_spare_swapped"
+build = "python3 tests/faults/change_spare_swapped.py $build/change_table.tsv"
 command = "make change-paths AS_BUILT=1 THREADS=2 DESIGN=$level"
-says = "(transport_cfg_accept): no setup path"
+says = "is not driven by a spare of the change table"
 needs = ["$build/9_final.odb", "$build/change_table.tsv", "$build/handoff/sdm_SS.spef",
          "$build/handoff/sdm_TT.spef", "$build/handoff/sdm_FF.spef"]

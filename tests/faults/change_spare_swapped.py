@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-# Change flop swapped
-# deliberate test bug: the change table names the other spare flop of the cluster for
-# transport_cfg_accept, as a hand edit of the table would, while the layout keeps the flop that
-# the change connected.
+# Change spare swapped
+# deliberate test bug: the change table names another spare of the same kind and cluster for the
+# gate that drives transport_cfg_err's D, as a hand edit of the table would, while the layout
+# keeps the spare that the change connected.
 
 import os
 import re
@@ -18,23 +18,23 @@ def main():
     function = header.index("function")
     taken = {line.split("\t")[spare] for line in lines[1:]}
 
-    # Swap the flop for a free one of the same cluster
+    # Swap the spare for a free one of the same kind and cluster
     for number, line in enumerate(lines[1:], 1):
         fields = line.split("\t")
-        match = re.match(r"^(\w+_[0-9]+_flop_)([0-9]+)$", fields[spare])
-        if not match or not fields[function].startswith("transport_cfg_accept"):
+        match = re.match(r"^(\w+_[0-9]+_[a-z0-9]+_)([0-9]+)$", fields[spare])
+        if not match or fields[function] != "transport_cfg_err_d":
             continue
-        for other in ("0", "1"):
-            name = match.group(1) + other
+        for other in range(4):
+            name = match.group(1) + str(other)
             if name not in taken:
-                print(f"change_flop_swapped: {fields[spare]} named {name} in {path}")
+                print(f"change_spare_swapped: {fields[spare]} named {name} in {path}")
                 fields[spare] = name
                 lines[number] = "\t".join(fields)
                 with open(path + ".fault", "w") as handle:
                     handle.write("\n".join(lines) + "\n")
                 os.replace(path + ".fault", path)
                 return 0
-    sys.exit(f"change_flop_swapped: no transport_cfg_accept flop with a free neighbour in {path}")
+    sys.exit(f"change_spare_swapped: no transport_cfg_err_d spare with a free neighbour in {path}")
 
 
 if __name__ == "__main__":
