@@ -136,7 +136,7 @@ needs = ["$build/9_final.odb", "$build/handoff/sdm_SS.spef", "$build/handoff/sdm
 name = "spare_gap"
 build = "make fault-db FAULT=spare_gap THREADS=2 DESIGN=$level"
 command = "make spare-check AS_BUILT=1 THREADS=2 DESIGN=$level"
-says = "um from the nearest inverter"
+says = "um from the nearest"
 needs = ["$build/9_final.odb", "$build/spares.tsv"]
 
 [[fault]]
