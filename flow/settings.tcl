@@ -36,7 +36,7 @@ set floorplan(channel) 8.0
 set floorplan(halo) 1.08
 set floorplan(tap_distance) 25
 set floorplan(port_strip) 6.0
-set floorplan(port_window) 4.0
+set floorplan(port_window) 3.0
 
 # Units that set the SRAM row, with the planned cell counts that stand in for a missing match
 set floorplan(west_units) {*u_input* *u_parser*}
