@@ -64,7 +64,8 @@ proc inverted {net} {
 
 # Internal reset from the copy nearest to a point, active high or low
 # Every copy of the reset register drives an inverter, whose output carries the reset and whose
-# input carries its inverse.
+# input carries its inverse. A net that reaches the held layers is passed over, because the router
+# may move its wires there when it adds the new branch.
 proc reset_near {point {level high}} {
   lassign $point x y
   set best ""
@@ -73,11 +74,15 @@ proc reset_near {point {level high}} {
     if {![string match $::change(reset_inverters) [string map {\\ {}} [$inst getName]]]} {
       continue
     }
+    set net [pin_net $inst [expr {$level eq "high" ? "Y" : "A"}]]
+    if {[reaches_held_layers $net]} {
+      continue
+    }
     lassign [center $inst] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [pin_net $inst [expr {$level eq "high" ? "Y" : "A"}]]
+      set best $net
     }
   }
   if {$best eq ""} {

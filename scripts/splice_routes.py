@@ -2,6 +2,7 @@
 """Splice routes of changed nets into a DEF."""
 
 import argparse
+import re
 import sys
 
 
@@ -27,12 +28,32 @@ def net_entries(lines):
             start = None
 
 
+def wire_shape(line):
+    """The shape that a routing line of a net describes, or None."""
+    words = line.replace(";", "").split()
+    if words[:2] == ["+", "ROUTED"]:
+        words = words[2:]
+    elif words[:1] == ["NEW"]:
+        words = words[1:]
+    else:
+        return None
+    return " ".join(words) if words and re.match(r"M[0-9]$", words[0]) else None
+
+
+def held(shape, top):
+    """Whether a shape lies on a metal or via above the top level."""
+    levels = [int(level) for level in re.findall(r"\bM([0-9])\b", shape)]
+    levels += [max(int(a), int(b)) for a, b in re.findall(r"\bVIA([0-9])([0-9])\b", shape)]
+    return any(level > top for level in levels)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("target", help="DEF with the changed connections")
     parser.add_argument("routed", help="DEF in which the changed nets are routed")
     parser.add_argument("nets", help="file with the changed nets, one a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-layer", type=int, default=5, help="highest metal level that the change may alter")
     args = parser.parse_args()
 
     with open(args.nets) as handle:
@@ -50,6 +71,19 @@ def main():
     unrouted = sorted(name for name in changed if not any("+ ROUTED" in line for line in routes.get(name, [])))
     if unrouted:
         print(f"SPLICE FAIL: {len(unrouted)} changed nets have no route, first {unrouted[:5]}")
+        return 1
+
+    # A net that kept its wires must keep every shape above the change's layers
+    moved = []
+    for name, first, last in net_entries(target_lines):
+        if name in changed:
+            before = {wire_shape(line) for line in target_lines[first:last + 1]} - {None}
+            after = {wire_shape(line) for line in routes[name]} - {None}
+            lost = [shape for shape in before - after if held(shape, args.top_layer)]
+            if lost:
+                moved.append(f"{name} ({lost[0]})")
+    if moved:
+        print(f"SPLICE FAIL: the router moved wires above M{args.top_layer} on {len(moved)} nets, first {moved[:3]}")
         return 1
 
     output = []
