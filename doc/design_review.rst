@@ -36,7 +36,10 @@ Findings of the first review
    R7   minor    one engine gives 144 G amplitudes/s for the DSP  ``ENGINES`` = 1 is a trial-synthesis point only  ``FIGURE amplitudes_per_cycle`` = 2.0
                  against 256 G
    R8   minor    a rejected packet shows at no port, and a range  ``out_cfg_err`` pulses once for each rejected     bench run ``errors`` (each check fires)
-                 check on a 3-bit field can never fire             packet; only checks that can fire are built
+                 check on a 3-bit field can never fire             packet; only checks that can fire are built.
+                                                                   Release 1.4 holds the flag from a rejected
+                                                                   packet to the next accepted one, and adds the
+                                                                   energy table check (M1 to M5 below)
    R9   minor    11,309 µm² over 175 × 117 µm is 55.2%, not 54%   the outline comes from the 54% formula with an   floorplan check in CI
                                                                    even row count
    R10  minor    SDFH clock-to-Q and setup leave about 700 ps of  the stage budget is 700 ps; the SRAM write is    placed and routed setup at SS
@@ -190,4 +193,42 @@ given change gates after that, and a third reader worked the change through on t
                                                                   registers
    S4   minor    the idle figure left out the sets that are no    restated as −0.12 to +0.02 mW against release    estimate only; no idle stretch is measured
                  longer clocked while idle                        1.1
+   ==== ======== ================================================ ================================================ ===========================================
+
+Review of the release 1.4 change
+--------------------------------
+
+The metal-only change of release 1.4 (``doc/change.rst``) was reviewed by one reader who had only
+the requirements, the specification with the change and the change's plan, which then held the
+flag in a new register carried in a spare flop to the east edge. The reader checked the table rule
+on all 512 tables and the ``out_cfg_err`` recurrence cycle by cycle against the gate mapping, both
+sound, and raised the findings below. M1 and M3, together with a slew miss on the new register's
+long D net in the first trial sign-off (run 20), led to holding the flag in ``transport_cfg_err``
+beside the parser instead, with the same behaviour at the ports.
+
+.. table:: Review of the metal-only change
+
+   ==== ======== ================================================ ================================================ ===========================================
+   id   severity failing case                                     fix                                              covered by
+   ==== ======== ================================================ ================================================ ===========================================
+   M1   serious  the spare flop for the new register could sit on the held flag moved into transport_cfg_err, so   sign-off's equivalence check, which
+                 a leaf behind a clock gate, which stays closed   the change needs no new register; for later      compares each register's clock;
+                 on an idle macro, so a packet accepted after the changes the stage stops unless a spare flop's    flow/change.tcl (seen to stop on a register
+                 last pair would never clear out_cfg_err          clock comes from the clock port through buffers  behind the configuration gate)
+                                                                  and inverters alone
+   M2   serious  splicing in ahead of the last repeater moves the the stage stops if any net that loses a pin has  flow/change.tcl (seen to stop with the
+                 rerouted net upstream, which may reach M6, so    wires above M5; with the flag held beside the    layers narrowed to M2 to M4); sign-off's
+                 more than nine masks would change                parser no net of either layout does              frozen check holds V5 and every layer above
+                                                                                                                   on both layouts (run 20)
+   M3   serious  the new register is on no scan chain, against    no new register: the held flag lives in          scan shift simulation of both routed
+                 the specification, and a test pattern sees it as transport_cfg_err, which is on a chain; the      netlists, whose chains are release 1.3's
+                 unknown; 1.3's patterns no longer fit            change of capture values is stated               (run 20)
+   M4   minor    no figures for the new paths, the new loads and  make change-paths reports each new path at each  make change-paths and sign-off's slack and
+                 the long wires                                   corner and mode; the change's nets stay near the electrical checks (run 20)
+                                                                  west edge, and the finish of the change stops on
+                                                                  a slew or capacitance miss
+   M5   minor    the plan's wording of the comparator stages, the the plan gives the OAI22 and AOI22 of each       doc/change.rst; make equiv-layout; make
+                 pairing of a new register in the proof and the   comparison and the views, which are rebuilt for  handoff
+                 hand-off views were not stated                   each layout; used spares are paired by the
+                                                                  change table
    ==== ======== ================================================ ================================================ ===========================================

@@ -111,9 +111,12 @@ activity, and the spares' leakage is 7 µW at SS (run 18's trial layout); on the
 typical corner the spares draw 0.114 mW, 0.85 µW of it leakage (run 19).
 
 ``make spare-check`` reads the final database and fails when a spare has moved, changed cell or
-lost its fixed status since placement, when an input is not tied or a flop's clock is not on the
-tree, when an output drives a load, or when a placed cell lies beyond the reach of a cluster that
-holds each kind. It prints the spares by kind and the clusters in each unit's region.
+lost its fixed status since placement, when a placed cell lies beyond the reach of a cluster that
+holds each kind, or when a spare's pins differ from what the change table gives it. A spare that
+the table lists must read and drive the table's nets with its other inputs on its own tie net and
+a flop's clock on a leaf. Every other spare must have its inputs tied to its own cluster's tie
+cell, its flop clock on the tree and its output open. The check prints the spares placed, used and
+left by kind and by unit, and the reach of what is left, which no limit bounds.
 
 Pins
 ----

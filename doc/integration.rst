@@ -390,6 +390,38 @@ resize a cell, and it must not touch the power grid, the pins or the outline. Th
 fixed and are never moved or resized by the flow after placement, which ``make spare-check``
 compares against the record written when they were placed (``spares.tsv`` in the build folder).
 
+Release 1.4 is such a change (``doc/change.rst``). It uses 23 spares in each layout, the same
+kinds in both: 5 inverters, 7 NOR2, 4 NAND2, 2 AOI22, 2 OAI22 and 3 AO22, and no flop, because
+the held flag lives in ``transport_cfg_err``. They come from four clusters beside the port
+registers and the parser at the west edge. An AO22 serves as an OR gate with both inputs of one
+pair on the same net rather than on a tie-high cell, because a tie cell that starts to drive a net
+counts as an added cell in a ``[frozen]`` comparison. The change routes 49 nets on M2 to M5 and
+leaves V5 and every layer above as in release 1.3, so nine masks change (M1 to M5 and V1 to V4).
+``make spare-check`` checks each used spare against the change table
+(``build/DESIGN/change_table.tsv``) and reports what is left.
+
+.. table:: Spares used and left by release 1.4 (run 20)
+
+   ================================= ========================== ==========================
+   figure                            ``sdm``                    ``sdm_compact``
+   ================================= ========================== ==========================
+   spares placed, used, left         840, 23, 817               735, 23, 712
+   reach of what is left: inverter,  48.4 µm                    52.9 µm
+   NOR2, AOI22, OAI22
+   reach of what is left: AO22,      36.4 µm                    40.7 µm
+   NAND2
+   reach of what is left: every      29.7 µm, as placed         28.3 µm, as placed
+   other kind
+   ================================= ========================== ==========================
+
+The reach of what is left is the distance from the farthest standard cell to the nearest cluster
+that still holds a free spare of the kind, which no limit bounds. The plan of about a dozen gates
+and two registers a cluster held only in part: the change needed no register, but the table check
+needed 20 gates within about 30 µm of the port registers, and the two clusters there hold only two
+inverters, two NOR2 and two NAND2 each, so the change took gates from two more clusters 25 µm
+further east. A change of this size in the west unit would be served better by clusters with more
+of the simple gates there.
+
 Compact derivative
 ------------------
 

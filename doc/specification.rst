@@ -448,7 +448,5 @@ Scan and test
 
 Every flop except the two synchronizer flops is a scan flop, in eight chains from ``scan_in`` on
 the west edge to ``scan_out`` on the east edge. The chains are inserted after the floorplan, so the
-RTL ties ``scan_out`` low. Release 1.4 adds ``u_output.transport_cfg_accept`` in a spare flop of
-the 1.3 layout, which is on no chain: it loads its D in every mode, and a pattern must take it as
-unknown in capture. A respin stitches it in like every other flop. In functional operation ``scan_en`` must be low. ``rst_n`` must be high
+RTL ties ``scan_out`` low. In functional operation ``scan_en`` must be low. ``rst_n`` must be high
 during scan shift and capture. Clock gates take ``scan_en`` as their test enable.

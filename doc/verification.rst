@@ -21,7 +21,8 @@ Bench runs
    config_sweep   a configuration committed at every word position of a pair, on
                   back-to-back pairs, with strobes 3 and 4 cycles before ``in_first`` (R3, C1)
    extremes       bound 0 and 31, tables (0 0 0), (7 7 7), equal and mixed entries, scales
-                  1 and 31, LLRs of −64, +63 and 0, the R1 block and the Gray-label block (C4)
+                  1 and 31, LLRs of −64, +63 and 0, the R1 block and the Gray-label block (C4);
+                  since release 1.4 its tables that do not rise are refused
    errors         every protocol error and packet check, packets and a strobe before the
                   first pair, a packet and a strobe in one cycle, two packets before a
                   strobe, a packet word with ``in_valid`` low inside a pair (R2, R8)
@@ -30,6 +31,15 @@ Bench runs
    random_1 to 3  random mixed traffic with gaps, errors, packets and strobes
    single_source  one pair under E = (1, 3, 7) and bound 31 whose best path passes state 28
                   at step 4, where only the E3 branch reaches that state, on both lanes
+   config_check   each way a table can fail to rise on its own and with another failed
+                  check, a held ``out_cfg_err`` over pairs, strobes and gaps, rejected and
+                  accepted packets in adjacent cycles both ways, a strobe in the cycle of
+                  each, a reset while the flag is high and a packet at r + 4
+   ordered_1, 2   the configurations of ``config_sweep``, ``random_1`` (run 1) and of
+                  ``extremes``, ``errors``, ``reset``, ``random_2``, ``random_3`` (run 2)
+                  with each table put in order, so that the sets they loaded before release
+                  1.4 are loaded again, and two pairs that decide at state 27 and fill the
+                  invalid states 23 and 24
    ============== ======================================================================
 
 Every run that carries pairs prints ``latency_min_cycles`` and ``latency_max_cycles``, measured
@@ -100,10 +110,12 @@ reset. Only the missing pulse shows such a fault.
 Equivalence
 -----------
 
-``make equiv-layout`` proves the placed netlist, with its scan chains and 473 register copies,
-equal to the RTL in two steps: the synthesized netlist against the RTL, then the placed netlist
-against the synthesized one, with every copy paired with its source by name. Both run in CI with
-``scan_en`` held at 0. Both netlists must come from the same RTL: ``make equiv-clones``
+``make equiv-layout`` proves the layout's netlist equal to the RTL in two steps: the synthesized
+netlist against the RTL, then the layout's netlist against the synthesized one, with every copy
+paired with its source by name, both with ``scan_en`` held at 0. In the change flow of release 1.4
+the layout's netlist is the routed one, with its clock tree and the 27 spares that the change
+uses, paired by the change table; the unused spares are set aside after a check that none feeds
+a kept cell. CI proves the placed netlist of a respin, with its scan chains and register copies. Both netlists must come from the same RTL: ``make equiv-clones``
 synthesizes its folder again when the RTL has changed since the layout, and a placed netlist of
 older RTL then ends undecided. Sign-off's own equiv and rtl checks judge
 the routed netlist.
@@ -167,8 +179,50 @@ Survivors 10 and 11 stay in its count, because the checks that catch them probe 
 and run beside its bench, which must not reach inside the design. The enable check about
 doubles the time of ``make sim-gates`` (26 s against 13 s on three threads).
 
+Release 1.4 keeps every test of 1.3 and its cases' packets, so the refused tables of the older
+runs now test the refusal. In ``signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants``
+on the changed RTL (12 runs) coverage reached 99.53% of lines and 97.53% of branches, and the
+mutant check caught 27 of 30 and 20 of 20. Survivors 10 and 11 are those of release 1.3. Survivor
+19 sets bit 7 of a validity vector in the posterior. Every one of the 641 validity patterns that
+a rising table can give leaves the chosen metric unchanged under it, so no input can kill it now
+that tables must rise; the same fault at state 24 is killed by the last pair of ``ordered_2``. The
+draw held no mutant of the new logic, and 31 mutants of it made by hand (each table bit stuck,
+``<=`` turned into ``<``, the zero test dropped, the accept stuck, inverted or late, the one-cycle
+flag, the table check or the reset dropped) were all caught by ``config_check``.
+
+Checks of the metal-only change
+-------------------------------
+
+The changed layouts of release 1.4 are judged by sign-off against the synthesis of the changed RTL
+and against the rebuilt layout of release 1.3 (``[frozen]``), and by these project checks:
+
+.. table:: Project checks of the change
+
+   ====================== ==========================================================================
+   check                  what fails it
+   ====================== ==========================================================================
+   ``make equiv-layout``  the routed netlist with its used spares differs from the synthesized one,
+                          or a spare's pins differ from the change table
+   ``make spare-check``   a used spare reads or drives other nets than the change table's, keeps an
+                          input on its tie that the table connects (fault ``spare_input_tied``), or
+                          an unused spare is no longer tied and open
+   ``make change-paths``  a new path has negative setup or hold slack at SS, TT or FF in either
+                          mode, is not timed over one cycle, or is missing (fault
+                          ``change_spare_swapped``)
+   ``make sim-xprop``     an output, gate enable or SRAM control pin is unknown after the reset in
+                          any of six cases on the routed netlist, the three new ones among them
+   ====================== ==========================================================================
+
 Known gaps
 ----------
+
+* ``make sim-gates`` fails 8 of its 12 runs on release 1.4. The locked clock-gate check
+  (``tb/sdm_gate_check.sv``) predicts the configuration gate from the accept rule of release 1.3,
+  so it expects the gate to open for a packet refused for its table alone. With the table check
+  added to its accept expression (lines 111 and 112) all 12 runs pass, which was tried on a copy
+  outside the project. The locked file cannot be changed here, and sign-off refuses to leave the
+  lock open, so the miss is listed in ``signoff/pending`` under the fault
+  ``backward_gate_stuck``, whose clean half runs ``make sim-gates``.
 
 * In the mutant of the sign-off draw in which the backward bank's clock-gate enable in engine 1
   is stuck at 1, the extra clock edges load only values that no output reads before they are
@@ -194,7 +248,8 @@ Known gaps
 Four-state run of the routed netlist
 ------------------------------------
 
-``make sim-xprop`` runs the bench's ``workload``, ``reset`` and ``errors`` cases on the routed
+``make sim-xprop`` runs the bench's ``workload``, ``reset`` and ``errors`` cases, and since release
+1.4 ``config_check``, ``ordered_1`` and ``ordered_2``, on the routed
 netlist (``$(BUILD_DIR)/sdm.v``, written by the finish stage) in the four-state simulator. The
 run is zero-delay (``-nospecify``, no SDF), because timing is signed off by static timing
 analysis and the spread of unknown values is a property of the logic. The cells are the kit's
@@ -256,7 +311,7 @@ run 19 the stitch step ends each chain on the internal reset register or one of 
 (``flow/scan.tcl``, ``scan(end_registers)`` in ``flow/settings.tcl``), and the layouts of both
 designs pass all three cases: on trial layouts built before the release build and on both
 release layouts of 1.3 (run 19, 16 to 21 s a case; ``runs/xprop_19_excerpt.txt``). The run
-covers three cases of the bench only, watches no write data, and does not simulate a fall of
+covers six cases of the bench since release 1.4 (three before), watches no write data, and does not simulate a fall of
 ``rst_n`` within a setup time of an edge. Its fault (``tests/faults/xprop_unloaded_copy.py``) ties
 the reset input of engine 0's forward set gate to its inactive value in the netlist, and every
 case then fails at the first forward window.
