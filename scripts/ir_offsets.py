@@ -28,7 +28,7 @@ def main():
         drops = {}
         for item in ir["items"]:
             match = re.match(r"drop/(\w+)$", item["name"])
-            found = re.match(r"([0-9.]+) % .*?at (.*)$", item["text"])
+            found = re.match(r"([0-9.]+) % \(at most [0-9.]+\), (.*)$", item["text"])
             if match and found:
                 drops[match.group(1)] = (float(found.group(1)), found.group(2))
         if set(drops) != {"VDD", "VSS"}:
