@@ -1,24 +1,31 @@
 Releases
 ========
 
-Release 1.3 of Childers-SDM is commit b0af846 of the ``main`` branch, on which both designs passed
-the release bars; later commits add only notes. Both layouts were built at d12ecfd in one fresh
-clone, fc707a0 committed both designs' recorded rows, and the commits after d12ecfd change no input
-of the layouts. It holds the same two designs of the flat hard macro ``sdm`` on ASAP7 at
-1.125 GHz as release 1.2, each with two engines and ten fakeregfile_128x64 SRAMs, in the same
-outlines, with the same RTL, ports, pin map, clock, modes and constraints, and adds what a late
-change of function in metal alone needs:
+Release 1.4 of Childers-SDM is built from commit b772493 of the ``main`` branch, and is
+not signed off yet (section Sign-off). It changes the function at the ports in two ways, at the
+request of the DSP's owner (specification, section Configuration):
 
-* spare cell clusters on a 25 µm grid, 40 in ``sdm`` and 35 in ``sdm_compact``, with their check
-  (``make spare-check``) and the integrator's rules for a metal-only change
-  (``doc/integration.rst``);
-* a four-state run of the routed netlist with traffic (``make sim-xprop``), which both designs
-  pass, with every scan chain ending on a register that the reset loads;
-* tests for the three mutants that survived release 1.2.
+* a configuration packet whose energy table does not rise strictly from zero
+  (0 < E_1 < E_2 < E_3) is rejected like every other bad packet;
+* ``out_cfg_err`` holds from a rejected packet until the next accepted packet or a reset, in
+  place of a one-cycle pulse for each rejected packet.
 
-Both layouts and their timing views are new and replace those of release 1.2. Both designs end
-SIGNOFF PASS and pass the release bars (``runs/19-release.rst``). Release 1.2 (51da456) lowered the
-logic power; its build is described in ``runs/17-release.rst``.
+Ports, pin map, clock, modes, constraints, the defaults, the strobe rules, the latency and both
+outlines are those of release 1.3. The RTL, the model and the bench cases change. Both layouts
+are release 1.3's, changed in metal alone on its spare cells (``doc/change.rst``): every cell keeps
+its master, place and orientation, and M1 to M5 with the vias V1 to V4 change, nine masks. The
+layouts of release 1.3 are rebuilt from b0af846 by ``make`` and must match its final DEF exactly:
+
+.. table:: Final DEF of release 1.3, rebuilt at eight threads
+
+   ================ ==================================
+   design           md5 of ``9_final.def``
+   ================ ==================================
+   ``sdm``          20dc8990c8ac9275c33fc5855d2d1027
+   ``sdm_compact``  80750b1df693be7150d6c45506288cf3
+   ================ ==================================
+
+``flow/release_1.3.md5`` holds the same sums, and the build of the change stops on a difference.
 
 .. table:: Releases
 
@@ -29,6 +36,7 @@ logic power; its build is described in ``runs/17-release.rst``.
    1.1      b913e30  ``sdm`` (the layout of 1.0) and ``sdm_compact``
    1.2      51da456  ``sdm`` and ``sdm_compact``, new RTL, same outlines
    1.3      b0af846  ``sdm`` and ``sdm_compact`` with spare cells, same RTL and outlines
+   1.4      b772493  ``sdm`` and ``sdm_compact``, new RTL, 1.3's layouts changed in metal
    ======== ======== ================================================================
 
 Contents
@@ -39,12 +47,14 @@ Contents
    ============================ ==============================================================
    item                         where
    ============================ ==============================================================
-   RTL, as in release 1.2       ``rtl/``, with the SRAM and kit-cell models in ``models/``
+   RTL, changed for 1.4         ``rtl/``, with the SRAM and kit-cell models in ``models/``
    specification and interface  ``doc/specification.rst``, ``doc/interface.rst``
    reference model and cases    ``model/``, ``tests/cases/``
    testbench and checks         ``tb/``, ``tests/faults/``
    constraints                  ``constraints/`` (functional and scan shift modes)
-   layout flow and settings     ``flow/``, ``scripts/``, ``Makefile``
+   layout flow and settings     ``flow/``, ``scripts/``, ``Makefile``; the change in
+                                ``flow/change*.tcl``, release 1.3's checksums in
+                                ``flow/release_1.3.md5``
    derivative's settings        ``flow/settings_sdm_compact.tcl``, ``signoff/sdm_compact.toml``,
                                 ``signoff/bumps/sdm_compact/``
    hand-off views               ``build/sdm/handoff/`` after ``make handoff`` and
@@ -62,17 +72,18 @@ checks them, and they are equal from build to build at the same thread count.
 Sign-off
 --------
 
-For each design of release 1.3, ``make signoff`` (with ``SIGNOFF_FLAGS=--record`` and
-``SIGNOFF_JOBS=8``) built the layout in one fresh clone with an empty build folder, judged it by
-``signoff run signoff/NAME.toml -j 8 --record`` and ran ``make -k checks``; then
-``signoff run signoff/NAME.toml -j 8 --release`` judged it again on the release commit. The
-recorded runs ended SIGNOFF PASS with 29 checks passed for ``sdm`` and 28 for the derivative
-(frozen, antenna, rebuilt, levels and record not applicable; in the derivative's run the lock
-check had no locked files to compare, as in CI), and every project check passed. The release runs
-ended SIGNOFF PASS with 30 checks passed each, the lock compared and the record check comparing 23
-figures with the recorded rows.
-The figures are in the README's targets table and in ``runs/signoff.csv``, one set of rows for each
-design. Release 1.2 was signed off with 29 and 30 checks passed (``runs/17-release.rst``).
+For each design of release 1.4, ``make signoff`` (with ``SIGNOFF_FLAGS=--record`` and
+``SIGNOFF_JOBS=8``) rebuilt release 1.3 from b0af846 in a fresh clone with an empty build folder,
+applied the change, judged the layout by ``signoff run signoff/NAME.toml -j 8 --record`` and ran
+``make -k checks``. ``sdm`` (at 8acfc5e) ended SIGNOFF OPEN with 29 checks passed and
+``sdm_compact`` (at b772493) ended SIGNOFF OPEN with 29 checks passed. Every check passed on both designs but the faults check, whose items
+``backward_gate_stuck`` and ``valid_gate_scan_inverted`` stay open in ``signoff/pending``: their
+clean half runs ``make sim-gates``, and the locked clock-gate check in it still holds the accept
+rule of release 1.3. The ``frozen`` check passed with no cell added, removed, resized or moved and
+49 nets routed again on each design, and the equivalence checks proved both changed layouts
+against the synthesis of the changed RTL. The release bars were not run, because they fail while
+an item is open. The figures are in the README's targets table and in ``runs/signoff.csv``
+(``runs/20-change.rst``).
 
 Tools
 -----
@@ -94,11 +105,14 @@ checkout, and run::
     signoff run signoff/sdm.toml --release
     signoff run signoff/sdm_compact.toml --release
 
-The run times are in ``runs/19-release.rst``, and together the commands rebuild every result from
-the committed files. To rebuild an earlier release, check out its commit (630a855 for 1.0,
-b913e30 for 1.1, 51da456 for 1.2, b0af846 for 1.3) in a clone of its own, link its ``build/`` to an empty folder and run the same
-commands there; release 1.0 has no ``DESIGN=sdm_compact``. Use the default of eight threads: the layout repeats exactly at a fixed
-thread count, and another count gives a slightly different layout.
+Each ``make signoff`` of release 1.4 first rebuilds release 1.3's layout of the design from
+b0af846 (``make base``, about ten minutes at eight threads), stops unless its final DEF matches
+the checksum above, and then applies the change. The run times are in ``runs/20-change.rst``, and
+together the commands rebuild every result from the committed files. To rebuild an earlier
+release, check out its commit (630a855 for 1.0, b913e30 for 1.1, 51da456 for 1.2, b0af846 for 1.3)
+in a clone of its own, link its ``build/`` to an empty folder and run the same commands there;
+release 1.0 has no ``DESIGN=sdm_compact``. Use the default of eight threads: the layout repeats
+exactly at a fixed thread count, and another count gives a slightly different layout.
 
 Open items
 ----------

@@ -12,14 +12,14 @@ sdm,excepted_endpoints,4
 sdm,exceptions,4
 sdm,hold_slack_ns,0.006565
 sdm,latency_spread_cycles,0
-sdm,logic_power_mw,49.1251
+sdm,logic_power_mw,49.1493
 sdm,max_delays_ns,0.888
 sdm,period_ns,0.888
-sdm,power_mw,141.228
+sdm,power_mw,141.252
 sdm,setup_slack_ns,0.02786
-sdm,synth_cells,79833
+sdm,synth_cells,80115
 sdm,timed_endpoints,72818
-sdm,wire_length_um,574739
+sdm,wire_length_um,575630
 sdm_compact,bench_amplitudes_per_cycle,2
 sdm_compact,bench_cycles,2664
 sdm_compact,bench_latency_max_cycles,88
@@ -33,11 +33,11 @@ sdm_compact,excepted_endpoints,4
 sdm_compact,exceptions,4
 sdm_compact,hold_slack_ns,0.007385
 sdm_compact,latency_spread_cycles,0
-sdm_compact,logic_power_mw,48.6203
+sdm_compact,logic_power_mw,48.6502
 sdm_compact,max_delays_ns,0.888
 sdm_compact,period_ns,0.888
-sdm_compact,power_mw,140.805
+sdm_compact,power_mw,140.834
 sdm_compact,setup_slack_ns,0.024482
-sdm_compact,synth_cells,79833
+sdm_compact,synth_cells,80115
 sdm_compact,timed_endpoints,72818
-sdm_compact,wire_length_um,556219
+sdm_compact,wire_length_um,557230
