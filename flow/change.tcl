@@ -266,7 +266,6 @@ source $change(logic)
 step "clear the changed nets"
 set changed {}
 set cleared 0
-set held_reroutes {}
 dict for {name signature} [net_signatures] {
   if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
     set net [$block findNet $name]
@@ -274,8 +273,7 @@ dict for {name signature} [net_signatures] {
       [llength [lmap pin [dict get $before $name] {expr {$pin in $signature ? [continue] : $pin}}]]}]
     if {$lost && [$net getWire] ne "NULL"} {
       if {[reaches_held_layers $net]} {
-        puts "change: $name loses a pin and has wires above $::change(layers), which routing it again removes"
-        lappend held_reroutes $name
+        error "change: $name loses a pin and has wires above $::change(layers), which the change holds"
       }
       odb::dbWire_destroy [$net getWire]
       incr cleared
@@ -303,8 +301,5 @@ foreach entry $change_table {
 close $channel
 set channel [open $results_dir/change_nets.txt w]
 puts $channel [join $changed "\n"]
-close $channel
-set channel [open $reports_dir/change_held_layers.txt w]
-puts $channel [join $held_reroutes "\n"]
 close $channel
 write_def $results_dir/8_change.def

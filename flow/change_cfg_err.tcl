@@ -3,7 +3,6 @@
 # Find the registers
 set reject [register u_parser.packet_reject$*]
 set accept [registers u_parser.accept_1$*]
-set error_flag [register u_output.out_cfg_err$*]
 for {set bit 0} {$bit < 9} {incr bit} {
   set low($bit) [pin_net [register [format {u_input.port_llr\[%d\]$*} $bit]] QN]
 }
