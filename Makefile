@@ -31,7 +31,7 @@ KLAYOUT ?= klayout
 # Stage inputs
 # A stage reruns when the content of its inputs changes: its scripts, the settings of its own
 # arrays in the design's settings files, the constraints and the sum of the stage before it.
-COMMON := flow/setup.tcl $(SDC_FILES)
+COMMON := flow/setup.tcl flow/cells.tcl $(SDC_FILES)
 floorplan_FILES := flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(SYNTH_NETLIST)
 floorplan_SETTINGS := kit floorplan pins power scan clock
 place_FILES := flow/place.tcl flow/scan.tcl flow/clone.tcl flow/spares.tcl
@@ -125,6 +125,7 @@ base: $(BASE_RESULTS)/9_final.def
 # The start's stage databases and records come along, since the change keeps every cell where it
 # stands, and the final DEF, netlists and parasitics are written again.
 CHANGE_LOGIC := $(shell sed -n 's/^set change(logic) //p' $(DESIGN_SETTINGS) | tail -1)
+CHANGE_TOP_LAYER := $(shell sed -n 's/^set change(layers) M[0-9]*-M\([0-9]*\)$$/\1/p' $(DESIGN_SETTINGS) | tail -1)
 change_FILES := flow/change.tcl flow/change_route.tcl flow/change_finish.tcl scripts/splice_routes.py \
     $(CHANGE_LOGIC) $(BASE_RESULTS)/9_final.def
 change_SETTINGS := kit change spare route
@@ -142,7 +143,7 @@ $(RESULTS)/9_final.odb: $(SUMS)/change.sum
 	set -o pipefail; SDM_CHANGE_START=$(RESULTS)/start_1.3.odb $(LAYOUT) flow/change.tcl 2>&1 | tee $(LOGS)/change.log
 	set -o pipefail; $(LAYOUT) flow/change_route.tcl 2>&1 | tee $(LOGS)/change_route.log
 	python3 scripts/splice_routes.py $(RESULTS)/8_change.def $(RESULTS)/8_change_routed.def $(RESULTS)/change_nets.txt \
-	    --out $(RESULTS)/9_final.def
+	    --top-layer $(CHANGE_TOP_LAYER) --out $(RESULTS)/9_final.def
 	set -o pipefail; $(LAYOUT) flow/change_finish.tcl 2>&1 | tee $(LOGS)/change_finish.log
 
 .PHONY: change finish

@@ -86,25 +86,12 @@ if {![info exists ::env(SDM_CORNER)]} {
   set results_dir $::env(SDM_RESULTS)
   set_thread_count $::env(SDM_THREADS)
 
-  # Read technology and cells
-  read_lef $kit(dir)/lef/asap7_tech_1x_201209.lef
-  foreach vt [list $kit(vt_main) $kit(vt_fast) R] {
-    read_lef $kit(dir)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $kit(dir)/lef/$kit(sram).lef
-
-  # Read the libraries of this corner alone
+  # Read the cells and the libraries of this corner alone
   # With several corners loaded, the fast view would get the slow corner's clock-to-output.
-  set vt_name(L) LVT
-  set vt_name(SL) SLVT
+  source $flow_dir/cells.tcl
+  read_cell_views
   define_corners $corner
-  foreach vt [list $kit(vt_main) $kit(vt_fast)] {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_${group}_$vt_name($vt)_${corner}_nldm_2*.lib*]
-    }
-  }
-  read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
-  read_liberty $kit(dir)/lib/NLDM/$kit(sram).lib
+  read_corner_libraries $corner $corner
   read_db $results_dir/9_final.odb
 
   # Extract the routed wires

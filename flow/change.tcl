@@ -62,33 +62,23 @@ proc inverted {net} {
   return ""
 }
 
-# Internal reset from the copy nearest to a point, active high or low
-# Every copy of the reset register drives an inverter, whose output carries the reset and whose
-# input carries its inverse. A net that reaches the held layers is passed over, because the router
-# may move its wires there when it adds the new branch.
-proc reset_near {point {level high}} {
-  lassign $point x y
-  set best ""
-  set best_distance inf
+# Inverted internal reset from the copy nearest to a point
+# Every copy of the reset register drives an inverter, whose input carries the inverted reset. A
+# net that reaches the held layers is passed over, because the router may move its wires there
+# when it adds the new branch.
+proc reset_near {point} {
+  set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $::change(reset_inverters) [string map {\\ {}} [$inst getName]]]} {
-      continue
-    }
-    set net [pin_net $inst [expr {$level eq "high" ? "Y" : "A"}]]
-    if {[reaches_held_layers $net]} {
-      continue
-    }
-    lassign [center $inst] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
+    if {[string match $::change(reset_inverters) [string map {\\ {}} [$inst getName]]] &&
+        ![reaches_held_layers [pin_net $inst A]]} {
+      dict set candidates [$inst getName] [center $inst]
     }
   }
+  set best [nearest_candidate $candidates $point]
   if {$best eq ""} {
     error "change: no reset inverter matches $::change(reset_inverters)"
   }
-  return $best
+  return [pin_net [[ord::get_db_block] findInst $best] A]
 }
 
 proc mean_point {insts} {
@@ -104,29 +94,21 @@ proc mean_point {insts} {
 
 # Free spare of a kind nearest to a point
 proc free_spare {kind point} {
-  lassign $point x y
-  set best ""
-  set best_distance inf
+  set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![regexp "^$::spare(prefix)_\[0-9\]+_${kind}_\[0-9\]+\$" $name] || [dict exists $::change_used $name]} {
-      continue
-    }
-    lassign [center $inst] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $inst
+    if {[regexp "^$::spare(prefix)_\[0-9\]+_${kind}_\[0-9\]+\$" $name] && ![dict exists $::change_used $name]} {
+      dict set candidates $name [center $inst]
     }
   }
+  set best [nearest_candidate $candidates $point]
   if {$best eq ""} {
     error "change: no free spare of kind $kind"
   }
-  return $best
+  return [[ord::get_db_block] findInst $best]
 }
 
-# Check that a spare flop's clock comes from the clock port through buffers and inverters alone
-# A leaf behind a clock gate would stop the new register whenever that gate is closed.
+# Check that a register's clock comes from the clock port through buffers and inverters alone
 proc check_free_clock {inst} {
   set net [pin_net $inst CLK]
   while {![llength [$net getBTerms]]} {
@@ -227,30 +209,16 @@ proc reaches_held_layers {net} {
 }
 
 # Move pins onto the net of the change
+# A register behind a clock gate would miss the new D while its gate is closed, so the stage stops
+# on one.
 proc move_pins {iterms net} {
   foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      check_free_clock [$iterm getInst]
+    }
     $iterm disconnect
     $iterm connect $net
   }
-}
-
-# Describe every net by its pins, to find the nets that the change touched
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
 }
 
 set before [net_signatures]

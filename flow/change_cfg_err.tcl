@@ -63,7 +63,7 @@ if {$accept_high eq ""} {
   set accept_high [spare_gate accept_1_high inverter [list A [pin_net [lindex $accept 0] QN]]]
 }
 set held [spare_gate transport_cfg_err_held nor [list A [pin_net $transport QN] B $accept_high] -near [list $transport]]
-set running [reset_near [center $transport] low]
+set running [reset_near [center $transport]]
 set transport_new [spare_gate transport_cfg_err_d mux [list A1 $held A2 $running B1 $transport_old B2 $transport_old] \
   -near [list $transport]]
 move_pins $transport_pins $transport_new

@@ -10,14 +10,7 @@ set block [ord::get_db_block]
 
 step "final views"
 write_db $results_dir/9_final.odb
-write_verilog $results_dir/sdm.v
-write_verilog -include_pwr_gnd $results_dir/sdm_power.v
-extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-write_spef $results_dir/sdm.spef
-foreach corner $kit(corners) {
-  read_spef -corner $corner $results_dir/sdm.spef
-}
-report_stage 9_final
+write_final_views
 
 # Stop on what the change must not leave behind
 # Release 1.3 met every limit, so any miss here comes from the change.

@@ -39,23 +39,6 @@ proc timing_faults {} {
   return $count
 }
 
-# Describe every net by its pins and their cells, to find the nets that a repair touched
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 proc cell_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {

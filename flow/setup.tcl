@@ -19,26 +19,12 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
-# Read technology and cells
-set vt_name(L) LVT
-set vt_name(SL) SLVT
-read_lef $kit(dir)/lef/asap7_tech_1x_201209.lef
-foreach vt [list $kit(vt_main) $kit(vt_fast) R] {
-  read_lef $kit(dir)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit(dir)/lef/$kit(sram).lef
-
-# Read timing libraries by corner
+# Read technology, cells and timing libraries by corner
+source $flow_dir/cells.tcl
+read_cell_views
 define_corners {*}$kit(corners)
 foreach corner $kit(corners) {
-  set tag $kit(corner_$corner)
-  foreach vt [list $kit(vt_main) $kit(vt_fast)] {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [glob $kit(dir)/lib/NLDM/asap7sc7p5t_${group}_$vt_name($vt)_${tag}_nldm_2*.lib*]
-    }
-  }
-  read_liberty -corner $corner [glob $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_2*.lib*]
-  read_liberty -corner $corner $kit(dir)/lib/NLDM/$kit(sram).lib
+  read_corner_libraries $corner $kit(corner_$corner)
 }
 
 proc step {text} {
@@ -193,6 +179,57 @@ proc report_stage {name} {
   report_checks -path_delay max -corner slow -fields {slew cap input_pins fanout} -digits 1 > $::reports_dir/$name.setup_path.rpt
   report_checks -path_delay min -corner fast -fields {slew cap input_pins fanout} -digits 1 > $::reports_dir/$name.hold_path.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports_dir/$name.electrical.rpt
+}
+
+# Write the netlists and parasitics of the final layout, and report it
+proc write_final_views {} {
+  global results_dir kit
+  write_verilog $results_dir/sdm.v
+  write_verilog -include_pwr_gnd $results_dir/sdm_power.v
+  extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+  write_spef $results_dir/sdm.spef
+  foreach corner $kit(corners) {
+    read_spef -corner $corner $results_dir/sdm.spef
+  }
+  report_stage 9_final
+}
+
+# Describe every net by its pins, their cells and places, and its ports
+# Two descriptions differ where a stage touched the net.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Name of the candidate nearest to a point, from a dictionary of names and points
+# The first of equally near candidates wins.
+proc nearest_candidate {candidates point} {
+  lassign $point x y
+  set best ""
+  set best_distance inf
+  dict for {name place} $candidates {
+    lassign $place candidate_x candidate_y
+    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $name
+    }
+  }
+  return $best
 }
 
 # Compare the clock arrival at port registers with the mean over all registers, late and early

@@ -162,22 +162,11 @@ proc problem {text} {
   puts $::result "problem\t$text"
 }
 
-# Read the technology, the cells and this corner's libraries
-read_lef $kit(dir)/lef/asap7_tech_1x_201209.lef
-foreach vt [list $kit(vt_main) $kit(vt_fast) R] {
-  read_lef $kit(dir)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit(dir)/lef/$kit(sram).lef
-set vt_name(L) LVT
-set vt_name(SL) SLVT
+# Read the cells and this corner's libraries
+source $script_dir/../flow/cells.tcl
+read_cell_views
 define_corners $corner
-foreach vt [list $kit(vt_main) $kit(vt_fast)] {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_${group}_$vt_name($vt)_${corner}_nldm_2*.lib*]
-  }
-}
-read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
-read_liberty $kit(dir)/lib/NLDM/$kit(sram).lib
+read_corner_libraries $corner $corner
 read_db $database
 set block [ord::get_db_block]
 
@@ -251,16 +240,22 @@ proc clock_pins {insts} {
   return [lmap inst $insts {get_pins [$inst getName]/CLK}]
 }
 
-proc spare_output {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_pins $name/[[$iterm getMTerm] getName]]
+# Output pin of the spare that the change table gives for a register's D net, or nothing
+# The spare must exist and drive that net in the layout, or the path is not the change's.
+proc spare_through {end} {
+  set data_net [[$end findITerm D] getNet]
+  set net_name [expr {$data_net eq "NULL" ? "no net" : [$data_net getName]}]
+  set spare_name [expr {[dict exists $::driven_by $net_name] ? [dict get $::driven_by $net_name] : ""}]
+  set inst [expr {$spare_name eq "" ? "NULL" : [$::block findInst $spare_name]}]
+  if {$inst ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net_name} {
+        return [get_pins $spare_name/[[$iterm getMTerm] getName]]
+      }
     }
   }
+  set table_says [expr {$spare_name eq "" ? "names no spare for it" : "names $spare_name"}]
+  problem "D of [label $end] on $net_name is not driven by a spare of the change table (the table $table_says)"
   return ""
 }
 
@@ -302,18 +297,9 @@ for {set bit 0} {$bit < 9} {incr bit} {
   set starts [registers [format {u_input.port_llr\[%d\]$*} $bit]]
   foreach end $endpoints {
     set path "[label [lindex $starts 0]] -> [label $end]/D"
-    set data_net [[$end findITerm D] getNet]
-    if {$data_net eq "NULL" || ![dict exists $driven_by [$data_net getName]]} {
-      puts $result "path\t$path\tnone\tnone"
-      problem "D of [label $end] is on [expr {$data_net eq "NULL" ? "no net" : [$data_net getName]}],\
-        which no spare of the change table drives"
-      continue
-    }
-    set spare_name [dict get $driven_by [$data_net getName]]
-    set through [spare_output $spare_name]
+    set through [spare_through $end]
     if {$through eq ""} {
       puts $result "path\t$path\tnone\tnone"
-      problem "the change table names $spare_name, which the layout does not hold"
       continue
     }
     time_path $path [clock_pins $starts] $through [get_pins [$end getName]/D]
@@ -325,17 +311,8 @@ for {set bit 0} {$bit < 9} {incr bit} {
 set accept [registers u_parser.accept_1\$*]
 set transport [lindex [registers u_output.transport_cfg_err\$*] 0]
 set error_flag [lindex [registers u_output.out_cfg_err\$*] 0]
-set data_net [[$transport findITerm D] getNet]
-set through ""
-if {$data_net ne "NULL" && [dict exists $driven_by [$data_net getName]]} {
-  set driver [$block findInst [dict get $driven_by [$data_net getName]]]
-  if {$driver ne "NULL" && [$data_net getName] in [lmap iterm [$driver getITerms] {
-      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}]} {
-    set through [spare_output [$driver getName]]
-  }
-}
+set through [spare_through $transport]
 if {$through eq ""} {
-  problem "D of [label $transport] is not driven by a spare of the change table that the layout holds"
   puts $result "path\t[label [lindex $accept 0]] -> [label $transport]/D\tnone\tnone"
   puts $result "path\t[label $transport] -> [label $transport]/D (hold loop)\tnone\tnone"
 } else {

@@ -14,33 +14,21 @@ if {$side ni {design model} || $convention ni {ideal driven}} {
 }
 puts "compare_views: $side side at $corner, $convention ports"
 
-# Read the technology
-read_lef $kit(dir)/lef/asap7_tech_1x_201209.lef
-set vt_name(L) LVT
-set vt_name(SL) SLVT
-set vt_name(R) RVT
+source $script_dir/../flow/cells.tcl
 define_corners $corner
 
 if {$side eq "design"} {
   # Read the cells and libraries of this corner alone
   # With several corners loaded, a fast view would be timed with slow delays.
-  foreach vt [list $kit(vt_main) $kit(vt_fast) R] {
-    read_lef $kit(dir)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $kit(dir)/lef/$kit(sram).lef
-  foreach vt [list $kit(vt_main) $kit(vt_fast)] {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_${group}_$vt_name($vt)_${corner}_nldm_2*.lib*]
-    }
-  }
-  read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
-  read_liberty $kit(dir)/lib/NLDM/$kit(sram).lib
+  read_cell_views
+  read_corner_libraries $corner $corner
 
   # Load the routed layout with this corner's wires
   read_db $::env(SDM_RESULTS)/9_final.odb
   read_spef $handoff_dir/sdm_$corner.spef
 } else {
   # Read the abstract and this corner's model, and the port driver's cells
+  read_lef $kit(dir)/lef/asap7_tech_1x_201209.lef
   read_lef $handoff_dir/sdm.lef
   read_lef $kit(dir)/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_liberty $handoff_dir/sdm_$corner.lib

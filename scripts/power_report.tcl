@@ -72,16 +72,9 @@ if {[llength $window] != 2 || [llength $steady] != 2} {
 
 # Read the typical corner
 step "reading the TT libraries"
-set vt_name(L) LVT
-set vt_name(SL) SLVT
+source $flow_dir/cells.tcl
 define_corners typical
-foreach vt [list $kit(vt_main) $kit(vt_fast)] {
-  foreach library {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_${library}_$vt_name($vt)_TT_nldm_2*.lib*]
-  }
-}
-read_liberty [glob $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*.lib*]
-read_liberty $kit(dir)/lib/NLDM/$kit(sram).lib
+read_corner_libraries typical TT
 
 step "reading $database"
 read_db $database

@@ -53,7 +53,7 @@ def main():
     parser.add_argument("routed", help="DEF in which the changed nets are routed")
     parser.add_argument("nets", help="file with the changed nets, one a line")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--top-layer", type=int, default=5, help="highest metal level that the change may alter")
+    parser.add_argument("--top-layer", type=int, required=True, help="highest metal level that the change may alter")
     args = parser.parse_args()
 
     with open(args.nets) as handle:

@@ -17,16 +17,7 @@ foreach inst [$block getInsts] {
     dict set places $cluster [$inst getLocation]
   }
 }
-set best ""
-set best_distance inf
-dict for {cluster location} $places {
-  lassign $location x y
-  set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-  if {$distance < $best_distance} {
-    set best_distance $distance
-    set best $cluster
-  }
-}
+set best [nearest_candidate $places [list $middle_x $middle_y]]
 if {$best eq ""} {
   puts "spare_gap: no spare cluster"
   exit 1
