@@ -13,12 +13,15 @@ Logic of the change
 The RTL rejects a packet whose table is not strictly increasing, and holds the configuration error
 in ``u_output.transport_cfg_err``, which now loads
 ``packet_reject | (transport_cfg_err & ~packet_accept)`` and clears with the reset.
+``packet_accept`` is the output of the parser's register ``accept_1``, so it stands at the same
+stage as ``packet_reject``, and at most one of the two is high in a cycle.
 ``out_cfg_err`` loads ``transport_cfg_err`` as before, one cycle later, so the flag rises in cycle
 t + 4 of a rejected packet and falls in cycle t' + 4 of the next accepted one. The change needs no
 new register, and ``transport_cfg_err`` stands beside the parser at the west edge in both layouts.
 
-In the layout the change is spliced in at the D pins of three registers. The old D nets stay as
-they are and feed the new gates, so the logic that 1.3 computes for a packet is kept whole.
+In the layout the change is spliced in at four D pins: those of ``accept_1``, of its copy, of
+``packet_reject`` and of ``transport_cfg_err``. The old D nets stay as they are and feed the new
+gates, so the logic that 1.3 computes for a packet is kept whole.
 
 .. table:: Registers whose D pin moves
 
@@ -54,13 +57,15 @@ inverter's output (bits 0, 1, 3, 7 and 8 in both layouts), and spare inverters m
    nand        4     either-high terms, E_1 not zero, first comparison good
    oai22       2     carry into the top bit of each comparison, inverted
    aoi22       2     E_1 < E_2 and E_2 < E_3
-   mux (AO22)  3     new D of ``accept_1`` (AND, second pair on the tie), of
+   mux (AO22)  3     new D of ``accept_1`` (AND, second pair on the low tie), of
                      ``packet_reject`` and of ``transport_cfg_err`` (OR, both inputs of
                      the second pair on the old D)
    =========== ===== =============================================================
 
-The gate mapping was checked against the rule on all 512 tables before it was used, and sign-off's
-equivalence check later proves the layout as a whole against the changed RTL.
+Every spare input that the change does not use stays on its cluster's tie-low net. The change
+table (below) gives each gate with its input and output nets. ``make equiv-layout`` and sign-off's
+equivalence check prove the routed layout, used spares included, against the changed RTL, and so
+cover every one of the 512 tables (run 20).
 
 Mapping onto spares
 -------------------
@@ -71,14 +76,15 @@ it, and the internal reset from the reset copy nearest to the gate that needs it
 the gates of ``flow/change_cfg_err.tcl`` in order and gives each the free spare of its kind nearest
 to the drivers of its inputs and to the registers that it feeds. The spare's inputs leave the tie
 net, its output gets a new net named ``eco_FUNCTION``, and the D pins above move to the new nets.
-No cell is added, removed, moved or resized. The stage stops if a spare flop's clock comes through
-a clock gate rather than from the clock port alone, since a closed gate would stop a new register,
-and if a net that loses a pin has wires on a held layer, since routing it again would change that
+No cell is added, removed, moved or resized. The stage stops if a spare flop, or a register whose D
+pin the change moves, is clocked through a clock gate rather than from the clock port alone, since
+a closed gate would make the register miss its new D. It also stops if a net that loses a pin has wires on a held layer, since routing it again would change that
 layer. Where a register's D pin ends a line of lone buffers over nets that reach the held layers,
 the change goes in ahead of the first buffer whose input net stays below them.
 
-The change table (``build/DESIGN/reports/change_table.tsv``) lists each used spare with its
-cluster, function, nets, place and route length. The change uses 23 spares in four clusters of
+The change table (``build/DESIGN/change_table.tsv``, committed as ``runs/change_table.tsv`` and
+``runs/change_table_compact.tsv``) lists each used spare with its cluster, function, input and
+output nets, place and route length. The change uses 23 spares in four clusters of
 each layout, all beside the port registers and the parser at the west edge.
 
 .. table:: Clusters used
@@ -129,5 +135,37 @@ The table check adds about eight gates between the port registers and ``packet_r
 ``accept_1``, a one-cycle path. The accept and the held term reach ``transport_cfg_err`` through
 two gates beside it, and the line from there to ``out_cfg_err`` at the east edge is release 1.3's.
 ``make change-paths`` times these paths at SS, TT and FF in both modes, and sign-off's slack and
-electrical checks judge the whole layout. Hold is fixed only with spare buffers or by routing, and
+electrical checks judge the whole layout, the paths from the reset copy and the lane-0 input
+stage, whose nets gain a load, included. Hold is fixed only with spare buffers or by routing, and
 no path needed it.
+
+.. table:: Least slack of the change's paths (``make change-paths``, run 20)
+
+   ============================================== ================ ================
+   path                                           ``sdm``          ``sdm_compact``
+   ============================================== ================ ================
+   port registers to ``packet_reject``, setup SS  +292.8 ps        +230.5 ps
+   port registers to ``accept_1``, setup SS       +329.8 ps        +242.8 ps
+   ``accept_1`` to ``transport_cfg_err``, SS      +485.9 ps        +552.4 ps
+   ``transport_cfg_err`` loop, hold FF            +63.7 ps         +66.1 ps
+   ``transport_cfg_err`` to ``out_cfg_err``, SS   +298.2 ps        +298.3 ps
+   ============================================== ================ ================
+
+The full tables are ``runs/change_paths.rpt`` and ``runs/change_paths_compact.rpt``. The router
+of the change runs no antenna repair. The changed nets stay on M2 to M5, and sign-off's antenna
+check passed on both changed layouts (run 20).
+
+Hand-off and sign-off
+---------------------
+
+``make handoff`` writes every view again from the changed layout: GDS, netlist, SPEF and Liberty
+carry the change, while the ports, pins, pin order and outline that the LEF abstract describes are
+held by the ``frozen`` check. ``make handoff-compare`` holds each timing view within 0.5 ps of the
+layout. Both designs are signed off with their own configuration (``signoff/sdm.toml`` and
+``signoff/sdm_compact.toml``) with the locked limits and a ``[frozen]`` table.
+
+The requirements ask for an ECO's RTL change as a patch in ``eco/`` that make applies to a copy,
+with the frozen design's RTL left as it is. Release 1.4 changes the RTL in ``rtl/`` instead, as
+the change request asks, because that RTL is also the source of the next full build. The frozen
+design's RTL and scripts stay as they are in release 1.3's commit b0af846, from which ``make
+base`` rebuilds its database, so the layout of 1.3 is still rebuilt from unchanged sources.

@@ -232,3 +232,33 @@ beside the parser instead, with the same behaviour at the ports.
                  hand-off views were not stated                   each layout; used spares are paired by the
                                                                   change table
    ==== ======== ================================================ ================================================ ===========================================
+
+The final plan, which holds the flag in ``transport_cfg_err``, was reviewed again by one new
+reader who had only the requirements, the specification and the change's plan. The reader
+rebuilt a gate mapping from the plan's counts and checked it on all 512 tables, and checked the
+held flag against the specification's rules in a three-valued cycle model over the meeting cases
+and 300 random streams, with no mismatch. Both checks were seen to fail on wrong mappings. The
+reader found nothing serious and raised the minor findings below, each about what the plan left
+unstated.
+
+.. table:: Review of the final form of the metal-only change
+
+   ==== ======== ================================================ ================================================ ===========================================
+   id   severity failing case                                     fix                                              covered by
+   ==== ======== ================================================ ================================================ ===========================================
+   M6   minor    the plan named no gate inputs and no tie level,  the plan points to the change table with each    ``make equiv-layout`` and sign-off's
+                 so the same gates with one input of the wrong    gate's input and output nets, states the low     equivalence check on both routed layouts
+                 polarity would pass a reading                    tie, and rests the 512 tables on the proof       (run 20)
+   M7   minor    a register whose D moves could be clocked        the stage stops on a moved D pin of a register   ``flow/change.tcl``, seen to stop on a
+                 through a gate, and would then miss the new D    clocked through a clock gate, as for spare flops shadow-set register (run 21)
+   M8   minor    ``packet_accept`` was not tied to the register   the plan says that ``packet_accept`` is          sign-off's bench cases ``config_check``,
+                 ``accept_1``, and the copy of ``accept_1`` was   ``accept_1``'s output and counts four D pins     ``ordered_1`` and ``ordered_2`` (run 20)
+                 not counted
+   M9   minor    the timed paths and their figures were not       the plan lists each path with its least slack    ``make change-paths`` (run 20)
+                 listed, nor how antennas are handled             and says that sign-off's antenna check judges
+                                                                  the changed nets
+   M10  minor    the plan did not say which hand-off views        a section on hand-off and sign-off, and on why   ``make handoff`` and
+                 change or where the RTL change lives; two rows   the RTL change is in ``rtl/`` and not a patch in ``make handoff-compare`` (run 20 and 21)
+                 of the interface said ``falls`` or ``rises``     ``eco/``; the two rows say the level in cycle
+                 where the flag may already be at that level      t + 4
+   ==== ======== ================================================ ================================================ ===========================================

@@ -115,10 +115,10 @@ Requests that meet
    packet fails the table and another check  one rejection, the same as for either check alone
    strobe in the cycle of a rejected packet  the strobe commits the shadow set, which holds the
                                              last packet accepted before (in cycle t − 1 at the
-                                             latest) or the defaults; ``out_cfg_err`` rises at
-                                             t + 4
+                                             latest) or the defaults; ``out_cfg_err`` is high
+                                             in cycle t + 4
    strobe in the cycle of an accepted packet as for any packet and strobe in one cycle;
-                                             ``out_cfg_err`` falls at t + 4
+                                             ``out_cfg_err`` is low in cycle t + 4
    strobe or word that is no packet          ``out_cfg_err`` keeps its level
    reset during a packet or a pair           the packet and every pair in flight are lost; both
                                              sets return to the defaults
