@@ -152,8 +152,9 @@ no path needed it.
    ============================================== ================ ================
 
 The full tables are ``runs/change_paths.rpt`` and ``runs/change_paths_compact.rpt``. The router
-of the change runs no antenna repair. The changed nets stay on M2 to M5, and sign-off's antenna
-check passed on both changed layouts (run 20).
+of the change runs no antenna repair, and the antenna rules are not checked: sign-off's antenna
+check has no rules for the kit and reports itself not applicable (runs 20 and 21), as for every
+earlier release.
 
 Hand-off and sign-off
 ---------------------

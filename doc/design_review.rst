@@ -254,9 +254,9 @@ unstated.
    M8   minor    ``packet_accept`` was not tied to the register   the plan says that ``packet_accept`` is          sign-off's bench cases ``config_check``,
                  ``accept_1``, and the copy of ``accept_1`` was   ``accept_1``'s output and counts four D pins     ``ordered_1`` and ``ordered_2`` (run 20)
                  not counted
-   M9   minor    the timed paths and their figures were not       the plan lists each path with its least slack    ``make change-paths`` (run 20)
-                 listed, nor how antennas are handled             and says that sign-off's antenna check judges
-                                                                  the changed nets
+   M9   minor    the timed paths and their figures were not       the plan lists each path with its least slack    ``make change-paths`` (run 20); antennas
+                 listed, nor how antennas are handled             and says that antennas are not checked, because  unchecked (listed in the README)
+                                                                  sign-off has no antenna rules for the kit
    M10  minor    the plan did not say which hand-off views        a section on hand-off and sign-off, and on why   ``make handoff`` and
                  change or where the RTL change lives; two rows   the RTL change is in ``rtl/`` and not a patch in ``make handoff-compare`` (run 20 and 21)
                  of the interface said ``falls`` or ``rises``     ``eco/``; the two rows say the level in cycle
