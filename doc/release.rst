@@ -26,6 +26,17 @@ layouts of release 1.3 are rebuilt from b0af846 by ``make`` and must match its f
    ================ ==================================
 
 ``flow/release_1.3.md5`` holds the same sums, and the build of the change stops on a difference.
+The change itself gives these final DEFs at eight threads, in the release build of run 20 and
+again in the fresh clone of run 21:
+
+.. table:: Final DEF of release 1.4, built at eight threads
+
+   ================ ==================================
+   design           md5 of ``9_final.def``
+   ================ ==================================
+   ``sdm``          f610d5527871cad1984562bc9bec986e
+   ``sdm_compact``  fd694033a48d7d4ea8e45c181fce2042
+   ================ ==================================
 
 .. table:: Releases
 
@@ -112,7 +123,9 @@ together the commands rebuild every result from the committed files. To rebuild 
 release, check out its commit (630a855 for 1.0, b913e30 for 1.1, 51da456 for 1.2, b0af846 for 1.3)
 in a clone of its own, link its ``build/`` to an empty folder and run the same commands there;
 release 1.0 has no ``DESIGN=sdm_compact``. Use the default of eight threads: the layout repeats
-exactly at a fixed thread count, and another count gives a slightly different layout.
+exactly at a fixed thread count, and another count gives a slightly different layout. Run 21
+rebuilt the layouts of releases 1.0, 1.1 and 1.2 this way (``make finish``), and those of 1.0 and
+1.1 matched their recorded sums; no sum of 1.2 had been recorded, and run 21 gives them.
 
 Open items
 ----------
