@@ -309,10 +309,10 @@ Power and bumps
 ---------------
 
 ``VDD`` (0.7 V nominal) and ``VSS`` are the macro's M9 straps. The macro has no other supply pins,
-and you connect it from the DSP's bumps alone. On the workload the macro of release 1.3 draws
-141.2 mW, of which 92.1 mW are in the SRAMs (each SRAM's Liberty power plus the
-specification's 3 mW), against 141.3 mW in release 1.2 and 150.7 mW in release 1.1 (run 19;
-release 1.2 in run 17, release 1.1 in run 14). The power
+and you connect it from the DSP's bumps alone. On the workload the macro of release 1.4 draws
+141.25 mW, of which 92.1 mW are in the SRAMs (each SRAM's Liberty power plus the
+specification's 3 mW), against 141.2 mW in release 1.3, 141.3 mW in release 1.2 and 150.7 mW in
+release 1.1 (run 20; release 1.3 in run 19, 1.2 in run 17, 1.1 in run 14). The power
 rests on the SRAM's typical-only Liberty, so it is an estimate.
 
 The DSP's bumps for each rail are on a 50 µm pitch, with pads 16 µm square. In the alignment that
@@ -323,15 +323,15 @@ pitch, so most copies see the pattern shifted. ``make bumps`` writes the bump so
 of 0, 12.5, 25 and 37.5 µm in x and y, a full pitch in each direction (``signoff/bumps/``), and
 sign-off's IR check was run at each.
 
-.. table:: Worst static drop of either rail at each bump offset, % of 0.7 V (limit 3%), at release 1.1's power (run 8); release 1.2 gave 1.28% at offset (0, 0) and 1.63% at (0, 25) (run 17), release 1.3 1.29% and 1.64% (run 19), the other offsets were not run again
+.. table:: Worst static drop of either rail at each bump offset, % of 0.7 V (limit 3%), release 1.4 (runs 20 and 21, ``runs/ir_offsets.rpt``); release 1.1 gave at most 1.65% at (0, 25) (run 8)
 
    ========= ======= ======= ======= =======
    dy \\ dx   0       12.5    25      37.5
    ========= ======= ======= ======= =======
-   0         1.29    1.24    1.24    1.29
-   12.5      1.53    1.50    1.51    1.53
-   25        1.65    1.63    1.64    1.65
-   37.5      1.38    1.35    1.35    1.39
+   0         1.28    1.25    1.22    1.22
+   12.5      1.52    1.50    1.47    1.46
+   25        1.64    1.63    1.60    1.57
+   37.5      1.36    1.34    1.31    1.30
    ========= ======= ======= ======= =======
 
 The drops rest on the same SRAM power, so they are estimates too. The drop in your bumps, package
@@ -480,15 +480,15 @@ x = 25 + 50i µm from its west edge, on rows at y = 14.26 + 50j µm from its sou
 row over each α SRAM row. ``make bumps DESIGN=sdm_compact`` writes the shifted patterns to
 ``signoff/bumps/sdm_compact/``.
 
-.. table:: Worst static drop of either rail at each bump offset for the derivative, % of 0.7 V (limit 3%, run 12, release 1.1's power); release 1.2 gave 1.26% at (0, 0) and 1.90% at (12.5, 25) (run 17), release 1.3 1.26% and 1.91% (run 19), the other offsets were not run again
+.. table:: Worst static drop of either rail at each bump offset for the derivative, % of 0.7 V (limit 3%), release 1.4 (run 21, ``runs/ir_offsets_compact.rpt``); release 1.1 gave at most 1.91% at (12.5, 25) (run 12)
 
    ========= ======= ======= ======= =======
    dy \\ dx   0       12.5    25      37.5
    ========= ======= ======= ======= =======
-   0         1.31    1.30    1.28    1.28
-   12.5      1.46    1.47    1.45    1.44
-   25        1.87    1.91    1.90    1.88
-   37.5      1.51    1.51    1.49    1.48
+   0         1.26    1.31    1.32    1.28
+   12.5      1.40    1.47    1.47    1.45
+   25        1.92    1.91    1.88    1.91
+   37.5      1.46    1.52    1.52    1.45
    ========= ======= ======= ======= =======
 
 What was checked
