@@ -92,9 +92,11 @@ applied the change, judged the layout by ``signoff run signoff/NAME.toml -j 8 --
 clean half runs ``make sim-gates``, and the locked clock-gate check in it still holds the accept
 rule of release 1.3. The ``frozen`` check passed with no cell added, removed, resized or moved and
 49 nets routed again on each design, and the equivalence checks proved both changed layouts
-against the synthesis of the changed RTL. The release bars were not run, because they fail while
-an item is open. The figures are in the README's targets table and in ``runs/signoff.csv``
-(``runs/20-change.rst``).
+against the synthesis of the changed RTL. The figures are in the README's targets table and in
+``runs/signoff.csv`` (``runs/20-change.rst``). Run 21 repeated both ``make signoff`` commands in a
+fresh clone of 71a0cf9 with the same final DEFs, figures and verdict, and ran
+``signoff run signoff/NAME.toml --release`` on both builds: SIGNOFF FAIL on the same two faults
+items alone (``runs/21-offsets-rebuilds.rst``).
 
 Tools
 -----
