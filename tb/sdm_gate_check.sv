@@ -109,7 +109,8 @@ module sdm_gate_check (
 
     // Accept a packet under the parser's rules
     accepted = !reset_acts && in_valid && in_cfg && !in_first && !within_pair
-               && in_llr[41:34] == 8'hC3 && in_llr[33:19] == 15'd0 && in_llr[18:14] != 5'd0;
+               && in_llr[41:34] == 8'hC3 && in_llr[33:19] == 15'd0 && in_llr[18:14] != 5'd0
+               && in_llr[2:0] != 3'd0 && in_llr[5:3] > in_llr[2:0] && in_llr[8:6] > in_llr[5:3];
 
     // Drop every pair and set load in flight at a reset
     if (reset_acts) begin
