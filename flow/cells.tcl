@@ -1,4 +1,4 @@
-# Cell views and libraries
+# Cell views, libraries and registers
 
 set vt_name(L) LVT
 set vt_name(SL) SLVT
@@ -23,4 +23,17 @@ proc read_corner_libraries {corner tag} {
   }
   read_liberty -corner $corner [glob $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_2*.lib*]
   read_liberty -corner $corner $kit(dir)/lib/NLDM/$kit(sram).lib
+}
+
+# Find registers by plain name, the register itself first and its copies after it
+# The list is empty when none matches, and each caller says what that means.
+proc named_registers {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isSequential] && [string match $pattern $name]} {
+      lappend found [list [regexp {_clone_[0-9]+$} $name] $name $inst]
+    }
+  }
+  return [lmap entry [lsort -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
 }

@@ -17,19 +17,13 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
-# Registers whose names match a pattern, the register itself first and its copies after it
+# Registers whose names match a pattern, or an error
 proc registers {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[[$inst getMaster] isSequential] && [string match $pattern $name]} {
-      lappend found [list [regexp {_clone_[0-9]+$} $name] $name $inst]
-    }
-  }
+  set found [named_registers $pattern]
   if {![llength $found]} {
     error "change: no register matches $pattern"
   }
-  return [lmap entry [lsort -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
+  return $found
 }
 
 proc register {pattern} {

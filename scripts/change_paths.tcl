@@ -212,19 +212,13 @@ foreach line [lrange $lines 1 end] {
   dict set functions [lindex $fields $column_function] [lindex $fields $column_spare]
 }
 
-# Registers whose plain names match a pattern, the register itself first and its copies after it
+# Registers whose names match a pattern, with a problem noted when none does
 proc registers {pattern} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[[$inst getMaster] isSequential] && [string match $pattern $name]} {
-      lappend found [list [regexp {_clone_[0-9]+$} $name] $name $inst]
-    }
-  }
+  set found [named_registers $pattern]
   if {![llength $found]} {
     problem "no register matches $pattern"
   }
-  return [lmap entry [lsort -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
+  return $found
 }
 
 proc label {inst} {
