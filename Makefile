@@ -446,10 +446,18 @@ $(CI_DESIGNS:%=ci-part-layout-%): ci-part-layout-%:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(SIGNOFF_JOBS)
 
+# Survivor 19's enumeration must find no exposing pattern on rising tables, and find one once every
+# table is let in.
 ci-model:
 	python3 model/check_model.py
 	python3 model/gen_cases.py --out $(CI_DIR)/cases
 	diff -r -q tests/cases $(CI_DIR)/cases
+	python3 model/survivor_19.py --pins --report $(CI_DIR)/survivor_19.rpt
+	diff runs/survivor_19.rpt $(CI_DIR)/survivor_19.rpt
+	@status=0; python3 model/survivor_19.py --let-in-non-rising \
+	    --report $(CI_DIR)/survivor_19_non_rising.rpt > /dev/null || status=$$?; \
+	test $$status -eq 1 || { echo "ci-model: survivor_19.py ended $$status with every table let in"; exit 1; }
+	diff runs/survivor_19_non_rising.rpt $(CI_DIR)/survivor_19_non_rising.rpt
 
 # The placed netlist is proved through the synthesized one, and sign-off's own checks judge the
 # routed netlist.
