@@ -183,10 +183,25 @@ Release 1.4 keeps every test of 1.3 and its cases' packets, so the refused table
 runs now test the refusal. In ``signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants``
 on the changed RTL (12 runs) coverage reached 99.53% of lines and 97.53% of branches, and the
 mutant check caught 27 of 30 and 20 of 20. Survivors 10 and 11 are those of release 1.3. Survivor
-19 sets bit 7 of a validity vector in the posterior. Every one of the 641 validity patterns that
-a rising table can give leaves the chosen metric unchanged under it, so no input can kill it now
-that tables must rise; the same fault at state 24 is killed by the last pair of ``ordered_2``. The
-draw held no mutant of the new logic, and 31 mutants of it made by hand (each table bit stuck,
+19 holds state 7's alpha validity at 1 in one input of the posterior's first fill step, the OR
+that forms ``present[7]`` of ``g_fill[1]``. The draw names the bit ``present[24]``, its place in
+the flattened array, and the mutated netlist reads bit 7 of the validity word there. The same
+fault at state 24 is killed by the last pair of ``ordered_2``.
+
+``model/survivor_19.py`` shows that no input can kill survivor 19 now that tables must rise. It
+lists every validity pattern that the forward recursion gives with a rising table (35 tables,
+bounds 0 to 31, steps 0 to 31), 641 patterns, and follows the state whose metric each valid
+state's turn is compared with through the fill, with and without the mutant. No pattern changes
+that state, so every turn and every chosen metric stay as they are (run 22,
+``runs/survivor_19.rpt``). With every table of three 3-bit energies let in, as release 1.3 did,
+35 of 997 patterns change it (state 8 compares with state 6 instead of 4 for the table (0, 0, 4)
+at bound 8, step 2), and a draw of metrics changes the chosen metric on each of them, so the
+enumeration fails with exit 1 (``runs/survivor_19_non_rising.rpt``). ``make ci-model`` runs both
+and compares them with the committed reports. The mutant and the draw are unchanged. The
+enumeration follows the fill as the RTL writes it, not the netlist, and holds the metrics of
+invalid states free, so it does not rest on what the memory holds for them.
+
+The draw held no mutant of the new logic, and 31 mutants of it made by hand (each table bit stuck,
 ``<=`` turned into ``<``, the zero test dropped, the accept stuck, inverted or late, the one-cycle
 flag, the table check or the reset dropped) were all caught by ``config_check``.
 
