@@ -1,8 +1,8 @@
 Releases
 ========
 
-Release 1.4 of Childers-SDM is built from commit b772493 of the ``main`` branch, and is
-not signed off yet (section Sign-off). It changes the function at the ports in two ways, at the
+Release 1.4 of Childers-SDM is commit 1f85517 of the ``main`` branch, built at 5f59343 and signed
+off on both designs (section Sign-off). It changes the function at the ports in two ways, at the
 request of the DSP's owner (specification, section Configuration):
 
 * a configuration packet whose energy table does not rise strictly from zero
@@ -26,8 +26,8 @@ layouts of release 1.3 are rebuilt from b0af846 by ``make`` and must match its f
    ================ ==================================
 
 ``flow/release_1.3.md5`` holds the same sums, and the build of the change stops on a difference.
-The change itself gives these final DEFs at eight threads, in the release build of run 20 and
-again in the fresh clone of run 21:
+The change itself gives these final DEFs at eight threads, in the release build of run 22 and
+in the earlier builds of runs 20 and 21:
 
 .. table:: Final DEF of release 1.4, built at eight threads
 
@@ -47,7 +47,7 @@ again in the fresh clone of run 21:
    1.1      b913e30  ``sdm`` (the layout of 1.0) and ``sdm_compact``
    1.2      51da456  ``sdm`` and ``sdm_compact``, new RTL, same outlines
    1.3      b0af846  ``sdm`` and ``sdm_compact`` with spare cells, same RTL and outlines
-   1.4      b772493  ``sdm`` and ``sdm_compact``, new RTL, 1.3's layouts changed in metal
+   1.4      1f85517  ``sdm`` and ``sdm_compact``, new RTL, 1.3's layouts changed in metal
    ======== ======== ================================================================
 
 Contents
@@ -84,19 +84,17 @@ Sign-off
 --------
 
 For each design of release 1.4, ``make signoff`` (with ``SIGNOFF_FLAGS=--record`` and
-``SIGNOFF_JOBS=8``) rebuilt release 1.3 from b0af846 in a fresh clone with an empty build folder,
-applied the change, judged the layout by ``signoff run signoff/NAME.toml -j 8 --record`` and ran
-``make -k checks``. ``sdm`` (at 8acfc5e) ended SIGNOFF OPEN with 29 checks passed and
-``sdm_compact`` (at b772493) ended SIGNOFF OPEN with 29 checks passed. Every check passed on both designs but the faults check, whose items
-``backward_gate_stuck`` and ``valid_gate_scan_inverted`` stay open in ``signoff/pending``: their
-clean half runs ``make sim-gates``, and the locked clock-gate check in it still holds the accept
-rule of release 1.3. The ``frozen`` check passed with no cell added, removed, resized or moved and
-49 nets routed again on each design, and the equivalence checks proved both changed layouts
-against the synthesis of the changed RTL. The figures are in the README's targets table and in
-``runs/signoff.csv`` (``runs/20-change.rst``). Run 21 repeated both ``make signoff`` commands in a
-fresh clone of 71a0cf9 with the same final DEFs, figures and verdict, and ran
-``signoff run signoff/NAME.toml --release`` on both builds: SIGNOFF FAIL on the same two faults
-items alone (``runs/21-offsets-rebuilds.rst``).
+``SIGNOFF_JOBS=8``) rebuilt release 1.3 from b0af846 in one fresh clone of 5f59343 with an empty
+build folder, applied the change, judged the layout by ``signoff run signoff/NAME.toml -j 8
+--record`` and ran ``make -k checks``. Both designs ended SIGNOFF PASS with 30 checks passed and
+every project check passed, and ``antenna``, ``rebuilt``, ``levels`` and ``record`` were not
+applicable. ``signoff run signoff/NAME.toml -j 8 --release`` then passed on both at 1f85517 with
+31 checks passed, the lock and the record check among them (``runs/22-release.rst``). The commits between
+5f59343 and 1f85517 change documents only, so the layouts built at 5f59343 are those of the
+release commit. The ``frozen`` check passed with no cell added, removed, resized or moved and 49
+nets routed again on each design, and the equivalence checks proved both changed layouts against
+the synthesis of the changed RTL. The figures are in the README's targets table and in
+``runs/signoff.csv``.
 
 Tools
 -----
@@ -120,7 +118,7 @@ checkout, and run::
 
 Each ``make signoff`` of release 1.4 first rebuilds release 1.3's layout of the design from
 b0af846 (``make base``, about ten minutes at eight threads), stops unless its final DEF matches
-the checksum above, and then applies the change. The run times are in ``runs/20-change.rst``, and
+the checksum above, and then applies the change. The run times are in ``runs/22-release.rst``, and
 together the commands rebuild every result from the committed files. To rebuild an earlier
 release, check out its commit (630a855 for 1.0, b913e30 for 1.1, 51da456 for 1.2, b0af846 for 1.3)
 in a clone of its own, link its ``build/`` to an empty folder and run the same commands there;
