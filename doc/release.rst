@@ -85,13 +85,13 @@ Sign-off
 
 For each design of release 1.4, ``make signoff`` (with ``SIGNOFF_FLAGS=--record`` and
 ``SIGNOFF_JOBS=8``) rebuilt release 1.3 from b0af846 in one fresh clone of 5f59343 with an empty
-build folder, applied the change, judged the layout by ``signoff run signoff/NAME.toml -j 8
---record`` and ran ``make -k checks``. Both designs ended SIGNOFF PASS with 30 checks passed and
-every project check passed, and ``antenna``, ``rebuilt``, ``levels`` and ``record`` were not
-applicable. ``signoff run signoff/NAME.toml -j 8 --release`` then passed on both at 1f85517 with
-31 checks passed, the lock and the record check among them (``runs/22-release.rst``). The commits between
-5f59343 and 1f85517 change documents only, so the layouts built at 5f59343 are those of the
-release commit. The ``frozen`` check passed with no cell added, removed, resized or moved and 49
+build folder, applied the change, judged the layout by
+``signoff run signoff/NAME.toml -j 8 --record`` and ran ``make -k checks``. Both designs ended
+SIGNOFF PASS with 30 checks passed and every project check passed, and ``antenna``, ``rebuilt``,
+``levels`` and ``record`` were not applicable. ``signoff run signoff/NAME.toml -j 8 --release``
+then passed on both at 1f85517 with 31 checks passed, the lock and the record check among them
+(``runs/22-release.rst``). The commits between 5f59343 and 1f85517 change documents only, so the
+layouts built at 5f59343 are those of the release commit. The ``frozen`` check passed with no cell added, removed, resized or moved and 49
 nets routed again on each design, and the equivalence checks proved both changed layouts against
 the synthesis of the changed RTL. The figures are in the README's targets table and in
 ``runs/signoff.csv``.

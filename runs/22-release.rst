@@ -153,6 +153,15 @@ Every figure equals run 21's, as the final DEFs do. The stage reports and the ch
 of this build equal the committed ``runs/stage_report*.rpt`` and ``runs/change_paths*.rpt`` line
 for line, apart from the stage reports' header.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 25ba891 with an empty HOME passed in 569 s ("ci: every check
+passed"): the function checks in 516 s, the model checks with survivor 19's enumeration in 54 s,
+and the flows of both outlines through placement in 528 s and 508 s. An earlier start with the
+whole environment cleared (``env -i``) failed in synthesis, which reads the kit's place from
+``FLOW_HOME`` as the README asks, and was stopped. The commit after 25ba891 changes documents only.
+
 Unchecked or open
 -----------------
 
