@@ -428,26 +428,27 @@ Logic for the next re-spin
 Release 1.4 refuses every energy table that does not rise (0 < E1 < E2 < E3), but the posterior's
 validity fill (``g_fill`` in ``rtl/sdm_posterior.sv``) was sized for any table of three 3-bit
 energies. It finds, for each valid alpha state, the nearest valid state below it, whose metric
-the state's turn is compared with. ``model/survivor_19.py --pins`` holds each pin of the fill's
-OR gates and multiplexer selects at 0 and at 1, one at a time, over every pattern that a rising
-table gives (run 22, ``runs/survivor_19.rpt``).
+the state's turn is compared with. ``model/survivor_19.py --pins`` holds each of the 210 pins of
+the fill's OR gates and multiplexer selects at 0 and at 1, one hold at a time, over every pattern
+that a rising table gives (run 22, ``runs/survivor_19.rpt``).
 
 .. table:: Fill pins that no rising table exposes (run 22)
 
-   ===================================== ===============
-   pins                                  count
-   ===================================== ===============
-   held pins checked                     420
-   change no compared state              151
-   of those, exposed by a table that is  71
+   ===================================== =========== ===========
+   holds                                 holds       pins
+   ===================================== =========== ===========
+   checked                               420         210
+   change no compared state              151         112
+   of those, exposed by a table that is  71          67
    not rising
-   ===================================== ===============
+   ===================================== =========== ===========
 
-The 71 pins are idle only because tables must rise, and sign-off's survivor 19 is one of them.
-They are candidates to remove or tie at the next re-spin of the RTL. The layouts of release 1.4
-keep the base layers, so the logic stays in this release. The other 80 were idle before release
-1.4, for example those at state 1, next to state 0, which is always valid. Each pin was held
-alone, so a re-spin that removes several must run the enumeration again with all of them held.
+The 71 holds, on 67 pins, are idle only because tables must rise, and sign-off's survivor 19 is
+one of them. These pins are candidates to remove or tie at the next re-spin of the RTL. The
+layouts of release 1.4 keep the base layers, so the logic stays in this release. The other 80
+holds were idle before release 1.4, for example those at state 1, next to state 0, which is always
+valid. Each pin was held alone, so a re-spin that removes several must run the enumeration again
+with all of them held.
 The synthesis reports give area by cell type, not by RTL line, so the cells behind these pins are
 not counted. Before optimization the fill of each of the two posteriors holds 61 two-input OR
 gates and 88 eight-bit multiplexers.

@@ -204,8 +204,13 @@ def main():
 
         held = [fault for fault in fill_faults() if hidden(fault, found)]
         kept = [fault for fault in held if not hidden(fault, every_found)]
-        say(f"survivor_19: {len(held)} of {len(fill_faults())} held fill pins change no turn's "
-            f"source on these patterns, {len(kept)} of them exposed when every table is let in")
+        def pins(faults):
+            return len({fault[:3] for fault in faults})
+
+        say(f"survivor_19: {len(held)} of {len(fill_faults())} holds ({pins(held)} of "
+            f"{pins(fill_faults())} fill pins, each held at 0 and at 1) change no turn's source "
+            f"on these patterns, {len(kept)} of them ({pins(kept)} pins) exposed when every table "
+            f"is let in")
         for step in (1, 2, 3):
             for name in ("own", "from", "select"):
                 for value in (0, 1):

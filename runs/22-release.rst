@@ -60,9 +60,9 @@ exit 1, for example::
      state 8 compares with state 6 instead of 4
 
 So the claim of run 20 holds, and the enumeration is seen to fail. ``--pins`` holds each of the
-fill's 420 pins at 0 and at 1, one at a time: 151 change no compared state on rising tables, 71 of
-them only because tables must rise (``doc/integration.rst``, section "Logic for the next
-re-spin"). ``runs/survivor_19.rpt`` and ``runs/survivor_19_non_rising.rpt`` hold both outputs, and
+fill's 210 pins at 0 and at 1, one hold at a time. 151 of the 420 holds (on 112 pins) change no
+compared state on rising tables, 71 of them (on 67 pins) only because tables must rise
+(``doc/integration.rst``, section "Logic for the next re-spin"). ``runs/survivor_19.rpt`` and ``runs/survivor_19_non_rising.rpt`` hold both outputs, and
 ``make ci-model`` writes them again, compares them and expects exit 1 from the second.
 
 Register lookup
