@@ -160,7 +160,9 @@ CI
 passed"): the function checks in 516 s, the model checks with survivor 19's enumeration in 54 s,
 and the flows of both outlines through placement in 528 s and 508 s. An earlier start with the
 whole environment cleared (``env -i``) failed in synthesis, which reads the kit's place from
-``FLOW_HOME`` as the README asks, and was stopped. The commit after 25ba891 changes documents only.
+``FLOW_HOME`` as the README asks, and was stopped. A second run on a clean clone of c91ad78, which
+adds the pin counts to survivor 19's report, passed in 561 s (model checks 45 s, function checks
+467 s, flows 528 s and 511 s). The commits after it change documents only.
 
 Unchecked or open
 -----------------
