@@ -202,13 +202,14 @@ def main():
         def hidden(fault, valids):
             return all(lower_sources(valid, fault) == clean[valid] for valid in valids)
 
-        held = [fault for fault in fill_faults() if hidden(fault, found)]
-        kept = [fault for fault in held if not hidden(fault, every_found)]
         def pins(faults):
             return len({fault[:3] for fault in faults})
 
-        say(f"survivor_19: {len(held)} of {len(fill_faults())} holds ({pins(held)} of "
-            f"{pins(fill_faults())} fill pins, each held at 0 and at 1) change no turn's source "
+        faults = fill_faults()
+        held = [fault for fault in faults if hidden(fault, found)]
+        kept = [fault for fault in held if not hidden(fault, every_found)]
+        say(f"survivor_19: {len(held)} of {len(faults)} holds ({pins(held)} of "
+            f"{pins(faults)} fill pins, each held at 0 and at 1) change no turn's source "
             f"on these patterns, {len(kept)} of them ({pins(kept)} pins) exposed when every table "
             f"is let in")
         for step in (1, 2, 3):
