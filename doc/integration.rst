@@ -251,12 +251,15 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released through the macro's own two-flop synchronizer,
-so it can come from any clock domain. Hold it low for at least three rising edges of ``clk``. If
-``rst_n`` falls between edges a − 1 and a, the outputs are low from cycle a + 3. If it is first
-sampled high at edge r, the first word is accepted in cycle r + 4. A reset discards every pair in
-flight, and the decoder sees a truncated pair, which it must drop. A reset with the clock stopped
-takes effect at the third edge after the clock restarts. Keep ``rst_n`` high through scan shift
-and capture.
+so it can come from any clock domain. The cycles are those of the specification's reset timing
+table (:doc:`specification`, Reset): hold ``rst_n`` low for at least three rising edges of ``clk``,
+or for any time while the clock is stopped; if it falls between edges a − 1 and a, the outputs are
+low from cycle a + 3, one cycle later if the fall is within a setup time of edge a; if it is first
+sampled high at edge r, the first word is accepted in cycle r + 4. A reset with the clock stopped
+takes effect at the third edge after the clock restarts, also when ``rst_n`` rises again before
+the restart (a and r are then both the first edge after it). A reset discards every pair in
+flight, and the decoder sees a truncated pair, which it must drop. Keep ``rst_n`` high through scan
+shift and capture.
 
 Stream timing
 -------------

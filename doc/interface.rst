@@ -4,8 +4,10 @@ Childers-SDM interface
 The macro has one clock, one asynchronous reset and three streams: the demapper's LLR stream at
 the west edge, the LLR stream to the decoder at the east edge and the decoder's frame strobe, also
 at the east edge. Every input is sampled at the rising edge of ``clk``, and every output comes
-straight from a register. Cycle numbers follow :doc:`specification`: an input is in cycle n when
-it is sampled at edge n, and an output is in cycle m when the decoder samples it at edge m.
+straight from a register. ``clk`` may stop at either level between any two edges, also within a
+pair, and the macro goes on at the next edge. Cycle numbers follow :doc:`specification`: an input
+is in cycle n when it is sampled at edge n, and an output is in cycle m when the decoder samples it
+at edge m.
 
 Ports
 -----

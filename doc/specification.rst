@@ -307,13 +307,15 @@ them before they are written.
    ``rst_n`` falls between edges a − 1 and a  internal reset acts at edge a + 2; outputs are
                                               low from cycle a + 3 (one cycle later if the
                                               fall is within a setup time of edge a)
-   minimum low time                           3 rising edges of ``clk``
+   minimum low time                           3 rising edges of ``clk``, or none if the clock
+                                              is stopped for the whole pulse
    ``rst_n`` is first sampled high at edge r  the first word is accepted in cycle r + 4
    ========================================== =============================================
 
 While the internal reset is active ``out_valid``, ``out_first``, ``out_err`` and ``out_cfg_err``
 are low, and no input word or strobe is accepted. A reset with the clock stopped is held by the
-synchronizer and takes effect at the third edge after the clock restarts.
+synchronizer and takes effect at the third edge after the clock restarts, also when ``rst_n`` rises
+again before the restart (a and r are then both the first edge after it).
 
 A reset in mid-traffic discards every pair in flight. Output words stop in the cycle given above,
 so the decoder sees a truncated pair and must drop it. The shadow and active sets return to their
