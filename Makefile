@@ -45,16 +45,8 @@ eco_SETTINGS := kit clock route repair eco
 finish_FILES := flow/finish.tcl
 finish_SETTINGS := kit clock finish
 
-# Layout flow: 'change' applies the metal-only change of flow/change_cfg_err.tcl to release 1.3's
-# layout, 'respin' builds the whole layout from the RTL
-FLOW ?= change
-ifeq ($(FLOW),change)
-STAGES :=
-else ifeq ($(FLOW),respin)
+# Layout stages from the floorplan to the final database
 STAGES := floorplan place clock route eco finish
-else
-$(error FLOW must be change or respin)
-endif
 previous_place := floorplan
 previous_clock := place
 previous_route := clock
@@ -91,64 +83,7 @@ empty :=
 space := $(empty) $(empty)
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage),$(previous_$(stage)))))
 
-.DEFAULT_GOAL := $(if $(filter change,$(FLOW)),change,place)
-
-# Release 1.3's layout, the start of the change
-# It is rebuilt from its own commit and files at eight threads in a tree of its own, and its final
-# DEF must match the release's checksum.
-BASE_COMMIT := b0af846
-BASE_THREADS := 8
-BASE_TREE := build/base-1.3/$(DESIGN)
-BASE_RESULTS := $(BASE_TREE)/build/$(DESIGN)
-BASE_CHECKSUMS := flow/release_1.3.md5
-
-$(BASE_TREE)/Makefile:
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
-
-$(BASE_RESULTS)/9_final.def: | $(BASE_TREE)/Makefile
-	@echo "base: release 1.3 of $(DESIGN) from $(BASE_COMMIT), log in $(BASE_TREE)/base.log"
-	set -o pipefail; env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE_TREE) finish DESIGN=$(DESIGN) THREADS=$(BASE_THREADS) \
-	    > $(BASE_TREE)/base.log 2>&1 \
-	    || { tail -20 $(BASE_TREE)/base.log; exit 1; }
-	@expected=$$(awk '$$2 == "$(DESIGN)" {print $$1}' $(BASE_CHECKSUMS)); \
-	actual=$$(md5sum < $@ | cut -d' ' -f1); \
-	if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \
-	    echo "base: $@ has md5 $$actual, release 1.3 has $${expected:-none}"; mv $@ $@.mismatch; exit 1; fi; \
-	echo "base: $@ matches release 1.3 (md5 $$actual)"
-
-.PHONY: base
-base: $(BASE_RESULTS)/9_final.def
-
-# Apply the change on spare cells and route its nets alone
-# The start's stage databases and records come along, since the change keeps every cell where it
-# stands, and the final DEF, netlists and parasitics are written again.
-CHANGE_LOGIC := $(shell sed -n 's/^set change(logic) //p' $(DESIGN_SETTINGS) | tail -1)
-CHANGE_TOP_LAYER := $(shell sed -n 's/^set change(layers) M[0-9]*-M\([0-9]*\)$$/\1/p' $(DESIGN_SETTINGS) | tail -1)
-change_FILES := flow/change.tcl flow/change_route.tcl flow/change_finish.tcl scripts/splice_routes.py \
-    $(CHANGE_LOGIC) $(BASE_RESULTS)/9_final.def
-change_SETTINGS := kit change spare route
-$(eval $(call sum_rule,change))
-
-ifeq ($(FLOW),change)
-$(RESULTS)/9_final.odb: $(SUMS)/change.sum
-	@mkdir -p $(LOGS)
-	@echo "change: copying release 1.3's layout from $(BASE_RESULTS)"
-	for file in $(BASE_RESULTS)/*; do case $${file##*/} in synth|sums|logs|sdm.gds|*.png) ;; *) cp -r $$file $(RESULTS)/ ;; esac; done
-	cp $(BASE_RESULTS)/9_final.def $(RESULTS)/start_1.3.def
-	cp $(BASE_RESULTS)/9_final.odb $(RESULTS)/start_1.3.odb
-	rm -f $(RESULTS)/9_final.odb $(RESULTS)/9_final.def
-	@echo "change: mapping on spares, log in $(LOGS)/change.log"
-	set -o pipefail; SDM_CHANGE_START=$(RESULTS)/start_1.3.odb $(LAYOUT) flow/change.tcl 2>&1 | tee $(LOGS)/change.log
-	set -o pipefail; $(LAYOUT) flow/change_route.tcl 2>&1 | tee $(LOGS)/change_route.log
-	python3 scripts/splice_routes.py $(RESULTS)/8_change.def $(RESULTS)/8_change_routed.def $(RESULTS)/change_nets.txt \
-	    --top-layer $(CHANGE_TOP_LAYER) --out $(RESULTS)/9_final.def
-	set -o pipefail; $(LAYOUT) flow/change_finish.tcl 2>&1 | tee $(LOGS)/change_finish.log
-
-.PHONY: change finish
-change finish: $(RESULTS)/9_final.odb
-endif
+.DEFAULT_GOAL := layout
 
 # Own checks take the built layout as it stands with AS_BUILT=1 and remake nothing. Sign-off's
 # fault runs need that, because a fault planted in a database must not start the layout again.
@@ -176,11 +111,6 @@ vt-mix: $(call built,$(RESULTS)/9_final.odb)
 spare-check: $(call built,$(RESULTS)/9_final.odb)
 	$(LAYOUT) scripts/check_spares.tcl
 
-# Slack of the change's new paths, one session a corner and mode
-.PHONY: change-paths
-change-paths: $(call built,$(RESULTS)/9_final.odb)
-	$(LAYOUT) scripts/change_paths.tcl
-
 # Area and power of the spare cells, with and without them, from the last whole sign-off run
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 .PHONY: spare-figures
@@ -200,12 +130,10 @@ SIGNOFF_SIMULATIONS := sim-reset sim-scan sim-gates sim-xprop
 sim-gates:
 	$(MAKE) sim BENCH_FILES="$(BENCH_FILES) tb/sdm_gate_check.sv tb/sdm_gate_enable_check.sv" SIM_DIR=$(BUILD_DIR)/sim-gates
 CHECKS := check clone-check stage-report clock-report vt-mix spare-check equiv-layout handoff-compare $(SIGNOFF_SIMULATIONS)
-CHECKS += $(if $(filter change,$(FLOW)),change-paths)
 
 # Equivalence of the layout's netlist with the RTL, through the synthesized one
-# The changed layout is proved as routed, with its used spares. A respin is proved once placed,
-# with its scan chains and register copies.
-LAYOUT_NETLIST ?= $(RESULTS)/$(if $(filter change,$(FLOW)),9_final,4_place).v
+# The layout is proved once placed, with its scan chains and register copies.
+LAYOUT_NETLIST ?= $(RESULTS)/4_place.v
 
 .PHONY: equiv-layout
 equiv-layout: $(call built,$(LAYOUT_NETLIST))
@@ -248,7 +176,6 @@ picture: $(RESULTS)/4_place.png $(RESULTS)/9_final.png
 .PHONY: runs-picture
 runs-picture: $(RESULTS)/9_final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_final.def PICTURE_PNG=runs/layout$(DESIGN_SUFFIX).png PICTURE_WIDTH=720 \
-	    $(if $(filter change,$(FLOW)),PICTURE_CHANGE_TABLE=$(RESULTS)/change_table.tsv) \
 	    $(OPENROAD) -exit -no_splash scripts/picture.tcl
 
 # Stage and clone reports of the final design, committed under runs/
@@ -292,7 +219,7 @@ FLOORPLAN_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 .PHONY: floorplan-picture
 floorplan-picture: $(RESULTS)/9_final.odb scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(RESULTS)/9_final.def $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
-	    --png $(FLOORPLAN_PNG) --width 1200 $(if $(filter change,$(FLOW)),--change-table $(RESULTS)/change_table.tsv)
+	    --png $(FLOORPLAN_PNG) --width 1200
 
 # GDS of the final design, merged with the cells' layouts
 $(RESULTS)/sdm.gds: $(RESULTS)/9_final.odb scripts/merge_gds.py
@@ -313,7 +240,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sdm.gds sdm.lef sdm.v sdm.sdc sdm_shift
     $(foreach corner,$(HANDOFF_CORNERS),sdm_$(corner).lib sdm_$(corner).spef))
 handoff_FILES := flow/abstract.tcl scripts/amend_view.py constraints/sdm_func_case.sdc constraints/sdm_shift.sdc
 handoff_SETTINGS := kit
-$(eval $(call sum_rule,handoff,$(if $(filter change,$(FLOW)),change,finish)))
+$(eval $(call sum_rule,handoff,finish))
 
 $(HANDOFF)/sdm.gds: $(RESULTS)/sdm.gds
 	@mkdir -p $(@D)
@@ -441,7 +368,7 @@ ci-part-function ci-part-model: ci-part-%:
 
 $(CI_DESIGNS:%=ci-part-layout-%): ci-part-layout-%:
 	@scripts/run_part.sh ci-layout-$* $(CI_LIMIT_layout) $(CI_DIR)/logs/layout-$*.log \
-	    $(MAKE) --no-print-directory ci-layout DESIGN=$* FLOW=respin
+	    $(MAKE) --no-print-directory ci-layout DESIGN=$*
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(SIGNOFF_JOBS)
@@ -462,8 +389,8 @@ ci-model:
 # The placed netlist is proved through the synthesized one, and sign-off's own checks judge the
 # routed netlist.
 ci-layout: $(RESULTS)/4_place.odb
-	$(MAKE) check FLOW=respin
-	$(MAKE) equiv-layout FLOW=respin
+	$(MAKE) check
+	$(MAKE) equiv-layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def --out $(CI_DIR)/early -j $(SIGNOFF_JOBS)
 
 .PHONY: FORCE

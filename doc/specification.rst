@@ -295,9 +295,11 @@ Reset
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer of flops with
 asynchronous clear. Two ordinary flops follow, and every synchronous reset and clock-gate enable
 comes from the second. Assertion therefore also passes through two flops clocked by ``clk``, and no
-register or clock gate sees an edge of ``rst_n`` that is unrelated to the clock. The reset resets
-all control state. Datapath registers and SRAM contents are not reset, and no output depends on
-them before they are written.
+register or clock gate sees an edge of ``rst_n`` that is unrelated to the clock. Each of the four
+flops is one flop in the layout, and the second ordinary flop drives every synchronous reset and
+clock-gate enable through a buffer tree, so the whole macro takes the reset at one edge. The reset
+resets all control state. Datapath registers and SRAM contents are not reset, and no output depends
+on them before they are written.
 
 .. table:: Reset timing
 

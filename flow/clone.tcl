@@ -12,13 +12,53 @@ proc is_inverter {inst} {
   return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-proc is_exempt {inst} {
-  foreach pattern $::clone(exempt) {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      return 1
+# Flops kept single, as a dict from name to reason, found once a database
+# The asynchronous-clear flops of the reset synchronizer take their cell type from the settings.
+# Behind them, each of sync_stages stages holds the registers whose D input the stage before it
+# drives through buffers and inverters: the first samples the level that the asynchronous clear
+# sets at any time, the second samples the first while it may still be settling.
+proc single_registers {} {
+  if {[info exists ::clone_single]} {
+    return $::clone_single
+  }
+  set single {}
+  set stage {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::clone(async_cells) {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        dict set single [$inst getName] [list 0 "asynchronous-clear synchronizer flop"]
+        lappend stage $inst
+        break
+      }
     }
   }
-  return 0
+  for {set depth 1} {$depth <= $::clone(sync_stages)} {incr depth} {
+    set reason [lindex $::clone(stage_reasons) [expr {$depth - 1}]]
+    set next {}
+    foreach inst $stage {
+      set output [register_output $inst]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach load [dict get [repeater_tree [$output getNet]] loads] {
+        set iterm [lindex $load 0]
+        set load_inst [$iterm getInst]
+        if {![is_register $load_inst] || [[$iterm getMTerm] getName] ne "D" || \
+            [dict exists $single [$load_inst getName]]} {
+          continue
+        }
+        dict set single [$load_inst getName] [list $depth $reason]
+        lappend next $load_inst
+      }
+    }
+    set stage $next
+  }
+  set ::clone_single $single
+  return $single
+}
+
+proc is_exempt {inst} {
+  return [dict exists [single_registers] [$inst getName]]
 }
 
 # Walk the buffers and inverters below a register output
@@ -192,7 +232,6 @@ proc clone_pass {} {
   set limit $::clone(max_loads)
   set group_limit [expr {$limit - $::clone(spare_loads)}]
   set candidates {}
-  set exempt {}
   foreach inst [$block getInsts] {
     if {![is_register $inst]} {
       continue
@@ -201,9 +240,7 @@ proc clone_pass {} {
     if {$loads <= $group_limit} {
       continue
     }
-    if {[is_exempt $inst]} {
-      lappend exempt [list [$inst getName] $loads]
-    } else {
+    if {![is_exempt $inst]} {
       lappend candidates $inst
     }
   }
@@ -271,8 +308,8 @@ proc clone_pass {} {
     lappend records [dict create name $name loads [llength $loads] copies $copies \
       largest $largest slack_before $slack]
   }
-  puts "clone: [llength $records] registers cloned, [llength $exempt] exempt"
-  return [dict create records $records exempt $exempt]
+  puts "clone: [llength $records] registers cloned"
+  return [dict create records $records]
 }
 
 # Clone until no register is over the limit
@@ -281,11 +318,13 @@ proc clone_pass {} {
 proc clone_registers {} {
   set records {}
   set exempt {}
+  dict for {name entry} [single_registers] {
+    set inst [[ord::get_db_block] findInst $name]
+    lappend exempt [list $name [register_loads $inst] [lindex $entry 1]]
+  }
+  puts "clone: [llength $exempt] registers kept single"
   for {set pass 1} {$pass <= $::clone(passes)} {incr pass} {
     set result [clone_pass]
-    if {$pass == 1} {
-      set exempt [dict get $result exempt]
-    }
     if {![llength [dict get $result records]]} {
       break
     }
@@ -330,6 +369,7 @@ proc write_clone_report {result file} {
   puts $report "# Registers that would drive over $::clone(max_loads) loads with their scan chain pin, cloned after global placement"
   puts $report "# Slack is the worst setup slack through the register and its copies at the slow corner, in ps:"
   puts $report "# placed is before cloning and before repair, cloned right after cloning, final at 4_place."
+  puts $report "# Registers kept single follow, with their loads and the reason: flops that can sample an unsettled level."
   puts $report [format "%-70s %6s %6s %7s %8s %8s %8s" register loads copies largest placed cloned final]
   set worst_final inf
   foreach record [dict get $result records] {
@@ -340,8 +380,8 @@ proc write_clone_report {result file} {
       [format_slack [dict get $record slack_cloned]] [format_slack $final]]
   }
   foreach entry [dict get $result exempt] {
-    lassign $entry name loads
-    puts $report [format "%-70s %6d exempt (%s)" [string map {\\ {}} $name] $loads $::clone(exempt_reason)]
+    lassign $entry name loads reason
+    puts $report [format "%-70s %6d exempt (%s)" [string map {\\ {}} $name] $loads $reason]
   }
   close $report
   puts [format "clone: %d registers in %s, worst final slack %s ps" [llength [dict get $result records]] \

@@ -72,23 +72,31 @@ set place(density) 0.62
 set place(seed) 1
 
 # Register cloning
-# Synchronizer flops are never copied, because a copy would give the stage ahead of it a second
-# load, which a synchronizer must not have.
+# No flop that can sample an unsettled level is copied. A copy would sample it on its own and could
+# settle to another value than the original, so that parts of the macro would take the reset at
+# different edges, and it would give the stage ahead of it a second load, which a synchronizer must
+# not have. Such flops are the reset synchronizer's asynchronous-clear flops and the two ordinary
+# stages behind them that take the reset's assertion: the first samples the level that the
+# asynchronous clear sets at any time, the second samples the first while it may still be settling.
+# The second stage drives the whole reset net through the buffer tree that repair builds.
 set clone(max_loads) 32
 set clone(passes) 3
 # One load for the scan chain and one for a cone that setup repair rebuilds
 set clone(spare_loads) 2
 set clone(inverter) INVx4_ASAP7_75t_L
-set clone(exempt) {DFFASRHQN*}
-set clone(exempt_reason) "synchronizer flop"
+set clone(async_cells) {DFFASRHQN*}
+set clone(sync_stages) 2
+set clone(stage_reasons) {"first assertion stage, samples the asynchronous reset" \
+    "second assertion stage, samples the first stage"}
 
 # Scan
 set scan(chains) 8
 set scan(column) 3.0
-# Registers that may end a chain: the internal reset and its clones, which the reset loads, so
-# that scan_out is known once the reset ends (in sdm_compact's run 18 two chains ended on delay
-# ring entries that no reset loads, and the four-state run saw scan_out unknown)
-set scan(end_registers) {u_sync.rst$_DFF_P_ u_sync.rst$_DFF_P__clone_*}
+# Registers that may end a chain: the internal reset and the candidate-valid bits of the forward
+# and backward units with their copies, which the reset clears, so that scan_out is known once the
+# reset ends (a chain that ends on a register that no reset loads leaves scan_out unknown in the
+# four-state run)
+set scan(end_registers) {u_sync.rst$_DFF_P_ *.u_forward.candidate_valid* *.u_backward.candidate_valid*}
 
 # Spare cells
 # A cluster holds a change of about a dozen gates and two flops. The kit has no two-input

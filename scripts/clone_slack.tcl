@@ -29,8 +29,8 @@ foreach line [split [read $channel] "\n"] {
   if {[regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+([0-9]+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> name loads copies largest \
       placed cloned final]} {
     lappend records [list $name $loads $copies $placed $cloned $final]
-  } elseif {[regexp {^(\S+)\s+([0-9]+)\s+exempt\s} $line -> name loads]} {
-    lappend exempt [list $name $loads]
+  } elseif {[regexp {^(\S+)\s+([0-9]+)\s+exempt\s+\((.+)\)$} $line -> name loads reason]} {
+    lappend exempt [list $name $loads $reason]
   } else {
     lappend failures "line $number of $clone_list not understood: $line"
   }
@@ -103,9 +103,18 @@ puts $report [format "%-70s %6s %6s %8s %8s %8s %8s" register loads copies place
 foreach row $rows {
   puts $report $row
 }
+if {[llength $exempt]} {
+  puts $report ""
+  puts $report "Kept single, with the routed slack through the register's output:"
+}
 foreach entry $exempt {
-  lassign $entry name loads
-  puts $report [format "%-70s %6d exempt (%s)" $name $loads $clone(exempt_reason)]
+  lassign $entry name loads reason
+  if {![dict exists $instances $name]} {
+    lappend failures "$name is kept single in the clone list but not in $database"
+    continue
+  }
+  set routed [output_slack [list [dict get $instances $name]]]
+  puts $report [format "%-70s %6d %8s  %s" $name $loads [format_slack $routed] $reason]
 }
 puts $report ""
 set summary [format "%d registers cloned, %d copies added, worst slack %s ps before cloning and %s ps routed" \

@@ -165,16 +165,8 @@ says = "u_forward.u_set_gate.u_gate.u_cell has an unknown enable"
 needs = ["$build/sdm.v"]
 
 [[fault]]
-name = "spare_input_tied"
-build = "make fault-db FAULT=spare_input_tied THREADS=2 DESIGN=$level"
-command = "make spare-check AS_BUILT=1 THREADS=2 DESIGN=$level"
-says = "is on its tie net"
-needs = ["$build/9_final.odb", "$build/spares.tsv", "$build/change_table.tsv"]
-
-[[fault]]
-name = "change_spare_swapped"
-build = "python3 tests/faults/change_spare_swapped.py $build/change_table.tsv"
-command = "make change-paths AS_BUILT=1 THREADS=2 DESIGN=$level"
-says = "is not driven by a spare of the change table"
-needs = ["$build/9_final.odb", "$build/change_table.tsv", "$build/handoff/sdm_SS.spef",
-         "$build/handoff/sdm_TT.spef", "$build/handoff/sdm_FF.spef"]
+name = "sync_stage_copied"
+build = "make fault-db FAULT=sync_stage_copied THREADS=2 DESIGN=$level"
+command = "make clone-check AS_BUILT=1 THREADS=2 DESIGN=$level"
+says = "a flop that can sample an unsettled level is never copied"
+needs = ["$build/9_final.odb"]

@@ -23,11 +23,3 @@ max = 24400.0
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 49.5
-
-# Metal-only change of release 1.4 on release 1.3's layout
-# The change reconnects spare cells and routes its own nets on M2 to M5, with the vias from M1 up,
-# so the layers above M5 are held as they were. Every cell stays where it stands.
-[frozen]
-start = "$build/start_1.3.def"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
