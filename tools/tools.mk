@@ -45,7 +45,8 @@ equiv: $(EQUIV_NETLIST)
 
 # Equivalence of a layout netlist with register copies and the synthesized netlist
 CLONED_NETLIST ?= $(LAYOUT_NETLIST)
-CHANGE_TABLE ?= $(if $(filter change,$(FLOW)),$(BUILD_DIR)/change_table.tsv,none)
+# No spare is used: the change table of release 1.4's metal-only change belongs to commit 1f85517
+CHANGE_TABLE ?= none
 CLONES_DIR = $(BUILD_DIR)/equiv-clones
 
 .PHONY: equiv-clones
