@@ -118,10 +118,10 @@ needs = ["$build/9_final.odb", "$build/handoff/sdm_SS.spef", "$build/handoff/sdm
 
 [[fault]]
 name = "clone_input_moved"
-build = "python3 tests/faults/clone_input_moved.py $build/9_final.v u_engine_0.u_schedule.backward_step u_engine_0.u_schedule.read_"
+build = "python3 tests/faults/clone_input_moved.py $build/4_place.v u_engine_0.u_schedule.backward_step u_engine_0.u_schedule.read_"
 command = "make equiv-clones THREADS=2 DESIGN=$level"
 says = "EQUIV FAIL"
-needs = ["$build/9_final.v", "$build/synth/sdm.v"]
+needs = ["$build/4_place.v", "$build/synth/sdm.v"]
 
 [[fault]]
 name = "shortened_output_arc"
