@@ -7,6 +7,15 @@ metal alone: every cell keeps its master, place and orientation, and the change 
 that 1.3 placed. The synthesis of the changed RTL is the reference that the changed layouts are
 proved against.
 
+This document describes the layouts of release 1.4. Since release 1.5 both layouts are built from
+the RTL, which holds the change's logic, and the build and CI no longer run the change. Its
+scripts stay in the tree and run at commit 1f85517, where ``make`` rebuilds release 1.3 from
+b0af846 and applies the change: ``flow/change.tcl``, ``flow/change_cfg_err.tcl``,
+``flow/change_route.tcl``, ``flow/change_finish.tcl``, ``scripts/splice_routes.py``,
+``scripts/change_paths.tcl``, ``flow/release_1.3.md5`` and the faults
+``tests/faults/spare_input_tied.tcl`` and ``tests/faults/change_spare_swapped.py``. The make
+targets and ``[frozen]`` tables named below are those of that commit.
+
 Logic of the change
 -------------------
 

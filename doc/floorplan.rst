@@ -59,17 +59,17 @@ Every macro's west edge lies on an M5 track, which the router needs to reach the
 .. figure:: floorplan.png
    :alt: Placed cells of the final layout, coloured by unit
 
-   Placed cells of the final layout of release 1.3 (run 19) with the routing hidden. The short
+   Placed cells of the final layout of release 1.5 (run 23) with the routing hidden. The short
    black bars on a 25 µm grid are the spare clusters, those between the SRAMs stand in the pin
    channels. Engine 0 is drawn in the full colour of each unit and engine 1 in a lighter shade. Synthesis keeps names on registers
    only, so every other cell takes the unit of the nearest register that it feeds. You can redraw
    the picture from the final DEF with ``make floorplan-picture``.
 
 The hatched pin channels lie west of each macro. Both forward recursions fill the west end of
-their halves around the input strip, and the posterior of engine 1 takes the centre of the die
-between the rows, with its backward recursion to the south-east of it. Engine 0's posterior lies in
-the north-east corner, above its backward recursion at the east edge. The placement is free, so
-the units' places change between netlists: in release 1.0 engine 0's posterior took the centre.
+their halves around the input strip, and the posterior of engine 0 takes the centre of the die
+between the rows, with its backward recursion to its east. Engine 1's backward recursion lies in
+the north-east corner, above its posterior in the south-east. The placement is free, so the units'
+places change between netlists: in release 1.3 engine 1's posterior took the centre.
 
 Registers that drive more than 32 loads are cloned after global placement, with their loads split
 by location, before the scan chains are stitched. ``runs/clones.rpt`` lists each register with its
@@ -421,7 +421,7 @@ that feeds it, one of them in the centre of the die.
 .. figure:: floorplan_compact.png
    :alt: Placed cells of the derivative's final layout, coloured by unit
 
-   Placed cells of the derivative's final layout of release 1.3 (run 19), with its 35 spare
+   Placed cells of the derivative's final layout of release 1.5 (run 23), with its 35 spare
    clusters, drawn as
    ``doc/floorplan.png`` is drawn (``make floorplan-picture DESIGN=sdm_compact``). The seeded trial
    is drawn in ``runs/11-seeded-placement.png``.

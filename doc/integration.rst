@@ -203,19 +203,19 @@ Clock
 capture, and it is constrained with a 50% duty cycle. The timing models give the macro's insertion
 delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
 
-.. table:: Insertion delay from the ``clk`` pin of ``sdm`` in release 1.3 (run 19), 20 ps clock slew, rising edge
+.. table:: Insertion delay from the ``clk`` pin of ``sdm`` in release 1.5 (run 23), 20 ps clock slew, rising edge
 
    ======== ================ ================ ==========================
    corner   earliest (ps)    latest (ps)      mean register arrival (ps)
    ======== ================ ================ ==========================
-   SS       214.3            300.6            286.0
-   TT       161.8            222.9            not written
-   FF       130.9            178.1            168.9
+   SS       171.3            287.1            273.2
+   TT       129.9            212.7            not written
+   FF       105.8            171.0            163.1
    ======== ================ ================ ==========================
 
 The earliest path is an SRAM clock pin, which the flow clocks ahead of the registers that launch
-into it. The derivative's views give 192.1 and 293.9 ps at SS, 146.5 and 218.2 ps at TT and 119.6
-and 175.8 ps at FF, with mean register arrivals of 265.5 ps (SS) and 158.8 ps (FF). The delays are
+into it. The derivative's views give 191.3 and 308.7 ps at SS, 146.7 and 225.1 ps at TT and 120.9
+and 179.6 ps at FF, with mean register arrivals of 276.1 ps (SS) and 164.5 ps (FF). The delays are
 read from the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` tables at 20 ps, and the
 mean arrivals from the handoff's log (``build/*/logs/abstract.log``).
 
@@ -258,8 +258,10 @@ low from cycle a + 3, one cycle later if the fall is within a setup time of edge
 sampled high at edge r, the first word is accepted in cycle r + 4. A reset with the clock stopped
 takes effect at the third edge after the clock restarts, also when ``rst_n`` rises again before
 the restart (a and r are then both the first edge after it). A reset discards every pair in
-flight, and the decoder sees a truncated pair, which it must drop. Keep ``rst_n`` high through scan
-shift and capture.
+flight, and the decoder sees a truncated pair, which it must drop. The two synchronizer flops and
+the two flops behind them are one flop each in the layout, and the last drives every synchronous
+reset and clock-gate enable through a buffer tree, so the whole macro takes the reset at the same
+edge. Keep ``rst_n`` high through scan shift and capture.
 
 Stream timing
 -------------
@@ -290,10 +292,10 @@ Scan
 The macro has eight scan chains of 1,773 or 1,774 flops each, from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge. Every flop except the two reset synchronizer flops and
 the spare flops is on a chain. The scan flop has an inverted output, so a chain may invert. The
-netlist gives the order of each chain. Each chain ends on the internal reset register or one of
-its copies (``u_sync.rst$_DFF_P_*``), which the reset loads, so every ``scan_out`` bit has a known
-value once the reset has ended, in a four-state run too. In release 1.2 and before, a chain could
-end on any register.
+netlist gives the order of each chain. Each chain ends on a register that the reset clears, the
+internal reset register ``u_sync.rst$_DFF_P_`` or a candidate-valid bit of a forward or backward
+unit (``*.candidate_valid*``), so every ``scan_out`` bit has a known value once the reset has
+ended, in a four-state run too.
 
 .. table:: Modes
 
@@ -312,10 +314,11 @@ Power and bumps
 ---------------
 
 ``VDD`` (0.7 V nominal) and ``VSS`` are the macro's M9 straps. The macro has no other supply pins,
-and you connect it from the DSP's bumps alone. On the workload the macro of release 1.4 draws
-141.25 mW, of which 92.1 mW are in the SRAMs (each SRAM's Liberty power plus the
-specification's 3 mW), against 141.2 mW in release 1.3, 141.3 mW in release 1.2 and 150.7 mW in
-release 1.1 (run 20; release 1.3 in run 19, 1.2 in run 17, 1.1 in run 14). The power
+and you connect it from the DSP's bumps alone. On the workload the macro of release 1.5 draws
+141.23 mW, of which 92.1 mW are in the SRAMs (each SRAM's Liberty power plus the
+specification's 3 mW), against 141.25 mW in release 1.4, 141.2 mW in release 1.3, 141.3 mW in
+release 1.2 and 150.7 mW in release 1.1 (run 23; release 1.4 in run 22, 1.3 in run 19, 1.2 in
+run 17, 1.1 in run 14). The power
 rests on the SRAM's typical-only Liberty, so it is an estimate.
 
 The DSP's bumps for each rail are on a 50 µm pitch, with pads 16 µm square. In the alignment that
@@ -336,6 +339,10 @@ sign-off's IR check was run at each.
    25        1.64    1.63    1.60    1.57
    37.5      1.36    1.34    1.31    1.30
    ========= ======= ======= ======= =======
+
+For release 1.5 (run 23, ``runs/ir_offsets_23.rpt``) the row dy = 25 µm and the offset (25, 37.5)
+were run: the worst drop is 1.63% on ``VDD`` at (12.5, 25) and 1.31% on ``VSS`` at (25, 37.5),
+within 0.08 points of release 1.4 at each offset run. The other offsets were not run again.
 
 The drops rest on the same SRAM power, so they are estimates too. The drop in your bumps, package
 and top-level grid comes on top of these figures. The current in
@@ -393,15 +400,18 @@ resize a cell, and it must not touch the power grid, the pins or the outline. Th
 fixed and are never moved or resized by the flow after placement, which ``make spare-check``
 compares against the record written when they were placed (``spares.tsv`` in the build folder).
 
-Release 1.4 is such a change (``doc/change.rst``). It uses 23 spares in each layout, the same
+Release 1.4 was such a change on release 1.3's layouts (``doc/change.rst``); the layouts of
+release 1.5 are built from the RTL and use no spare, so every cluster is whole. The change of
+release 1.4 used 23 spares in each layout, the same
 kinds in both: 5 inverters, 7 NOR2, 4 NAND2, 2 AOI22, 2 OAI22 and 3 AO22, and no flop, because
 the held flag lives in ``transport_cfg_err``. They come from four clusters beside the port
 registers and the parser at the west edge. An AO22 serves as an OR gate with both inputs of one
 pair on the same net rather than on a tie-high cell, because a tie cell that starts to drive a net
 counts as an added cell in a ``[frozen]`` comparison. The change routes 49 nets on M2 to M5 and
 leaves V5 and every layer above as in release 1.3, so nine masks change (M1 to M5 and V1 to V4).
-``make spare-check`` checks each used spare against the change table
-(``build/DESIGN/change_table.tsv``) and reports what is left.
+``make spare-check`` checks each used spare against a change table
+(``build/DESIGN/change_table.tsv``, written by the change's scripts at commit 1f85517) and reports
+what is left; with no table, as now, it checks that every spare is unused.
 
 .. table:: Spares used and left by release 1.4 (run 20)
 
@@ -447,8 +457,8 @@ that a rising table gives (run 22, ``runs/survivor_19.rpt``).
    ===================================== =========== ===========
 
 The 71 holds, on 67 pins, are idle only because tables must rise, and sign-off's survivor 19 is
-one of them. These pins are candidates to remove or tie at the next re-spin of the RTL. The
-layouts of release 1.4 keep the base layers, so the logic stays in this release. The other 80
+one of them. These pins are candidates to remove or tie at the next change of the RTL. Release 1.5
+is laid out from the RTL of release 1.4 unchanged, so the logic stays in this release. The other 80
 holds were idle before release 1.4, for example those at state 1, next to state 0, which is always
 valid. Each pin was held alone, so a re-spin that removes several must run the enumeration again
 with all of them held.
@@ -463,8 +473,8 @@ The compact derivative ``sdm_compact`` is the same macro, with the same netlist,
 modes and constraints, in a die 15% smaller. Its views are written and checked as above
 (``make handoff DESIGN=sdm_compact``, in ``build/sdm_compact/handoff/``), and the top cell keeps
 the name ``sdm``, so rename one of the two macros if one top uses both. Everything in
-the sections above holds for it but the figures below. Its layout was signed off in run 13 and
-again from the release clone in run 14.
+the sections above holds for it but the figures below. Its layout of release 1.5 was signed off
+in run 23.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -498,18 +508,18 @@ M7 straps of its own, and the core's M7 straps are 10.8 µm apart for each rail.
 Timing
 ~~~~~~
 
-At SS the clock reaches the derivative's registers 213.1 to 271.8 ps (early) and 249.6 to 318.7 ps
-(late) after the ``clk`` pin in release 1.3 (project's clock report, run 19), against 234.7 to
-267.5 ps and 276.6 to 313.3 ps in release 1.2. The port registers lie within 11.1 ps of the mean
-arrival (limit 30 ps), and the views were written again from the new layout; their comparison
-found every arc at most 0.09 ps more optimistic than the flat layout (limit 0.5 ps, run 19).
+At SS the clock reaches the derivative's registers 239.0 to 291.0 ps (early) and 279.1 to 339.4 ps
+(late) after the ``clk`` pin in release 1.5 (project's clock report, run 23), against 213.1 to
+271.8 ps and 249.6 to 318.7 ps in release 1.3. The port registers lie within 12.0 ps of the mean
+arrival (limit 30 ps), and the comparison of the views found every arc at most 0.16 ps more
+optimistic than the flat layout (limit 0.5 ps, run 23).
 
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-On the workload the derivative of release 1.3 draws 140.8 mW, of which 92.2 mW are in the SRAMs
-(an estimate, as above), as in release 1.2, against 150.3 mW in release 1.1 (run 19; release 1.2
-in run 17, release 1.1 in run 14). In its own alignment the ``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at
+On the workload the derivative of release 1.5 draws 141.2 mW, of which 92.2 mW are in the SRAMs
+(an estimate, as above), against 140.8 mW in releases 1.4, 1.3 and 1.2 and 150.3 mW in release 1.1
+(run 23; release 1.4 in run 22, 1.3 in run 19, 1.2 in run 17, 1.1 in run 14). In its own alignment the ``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at
 x = 25 + 50i µm from its west edge, on rows at y = 14.26 + 50j µm from its south edge, which puts a
 row over each α SRAM row. ``make bumps DESIGN=sdm_compact`` writes the shifted patterns to
 ``signoff/bumps/sdm_compact/``.
@@ -525,11 +535,14 @@ row over each α SRAM row. ``make bumps DESIGN=sdm_compact`` writes the shifted 
    37.5      1.46    1.52    1.52    1.45
    ========= ======= ======= ======= =======
 
+For release 1.5 (run 23, ``runs/ir_offsets_compact_23.rpt``) the row dy = 25 µm was run: the
+worst drop is 1.91% on ``VDD`` and 1.92% on ``VSS``, both at (0, 25), within 0.04 points of
+release 1.4 at each offset run. The other offsets were not run again.
+
 What was checked
 ----------------
 
 The views passed the hand-off check and the comparison above, and the layout that they come from
-passed sign-off (``runs/10-release.rst``, and ``runs/14-release.rst`` for both designs of release
-1.1). The macro has not been placed in a DSP top here, so the
+passed sign-off (``runs/23-release.rst`` for both designs of release 1.5). The macro has not been placed in a DSP top here, so the
 abutment of copies, the top's DRC and antenna checks, flat timing across copies and the drop in
 the top's own grid were not checked.

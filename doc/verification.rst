@@ -112,10 +112,10 @@ Equivalence
 
 ``make equiv-layout`` proves the layout's netlist equal to the RTL in two steps: the synthesized
 netlist against the RTL, then the layout's netlist against the synthesized one, with every copy
-paired with its source by name, both with ``scan_en`` held at 0. In the change flow of release 1.4
-the layout's netlist is the routed one, with its clock tree and the 27 spares that the change
-uses, paired by the change table; the unused spares are set aside after a check that none feeds
-a kept cell. CI proves the placed netlist of a respin, with its scan chains and register copies. Both netlists must come from the same RTL: ``make equiv-clones``
+paired with its source by name, both with ``scan_en`` held at 0. The layout's netlist is the
+placed one, with its scan chains and register copies, in ``make signoff`` and in CI alike; the
+spares, all unused, are set aside after a check that none feeds a kept cell. Both netlists must
+come from the same RTL: ``make equiv-clones``
 synthesizes its folder again when the RTL has changed since the layout, and a placed netlist of
 older RTL then ends undecided. Sign-off's own equiv and rtl checks judge
 the routed netlist.
@@ -205,39 +205,31 @@ The draw held no mutant of the new logic, and 31 mutants of it made by hand (eac
 ``<=`` turned into ``<``, the zero test dropped, the accept stuck, inverted or late, the one-cycle
 flag, the table check or the reset dropped) were all caught by ``config_check``.
 
-Checks of the metal-only change
--------------------------------
+Reset synchronizer in the layout
+--------------------------------
 
-The changed layouts of release 1.4 are judged by sign-off against the synthesis of the changed RTL
-and against the rebuilt layout of release 1.3 (``[frozen]``), and by these project checks:
+``make clone-check`` finds the reset synchronizer's asynchronous-clear flops and the two stages
+of registers behind them by their D inputs (``u_sync.reset_retimed`` and ``u_sync.rst``), and
+fails when one of them has more than one instance, counting every register named after it with
+``_clone_N``, or when the clone list does not name it as kept single. Sign-off's faults check
+plants ``sync_stage_copied`` (a copy of the first stage, with the second stage's D moved onto it)
+and sees it caught. On the layouts of release 1.4, rebuilt at f5637e2 with the released final
+DEFs, the check fails on both designs with 2 instances of ``reset_retimed`` and 40 of ``rst``;
+on those of release 1.5 it passes (run 23, ``runs/23-release.rst``). Simulation cannot show such
+copies, since they compute the same function; only a fall of ``rst_n`` within a setup time of an
+edge, which no zero-delay simulation makes, separates them.
 
-.. table:: Project checks of the change
+Checks of release 1.4's metal-only change
+-----------------------------------------
 
-   ====================== ==========================================================================
-   check                  what fails it
-   ====================== ==========================================================================
-   ``make equiv-layout``  the routed netlist with its used spares differs from the synthesized one,
-                          or a spare's pins differ from the change table
-   ``make spare-check``   a used spare reads or drives other nets than the change table's, keeps an
-                          input on its tie that the table connects (fault ``spare_input_tied``), or
-                          an unused spare is no longer tied and open
-   ``make change-paths``  a new path has negative setup or hold slack at SS, TT or FF in either
-                          mode, is not timed over one cycle, or is missing (fault
-                          ``change_spare_swapped``)
-   ``make sim-xprop``     an output, gate enable or SRAM control pin is unknown after the reset in
-                          any of six cases on the routed netlist, the three new ones among them
-   ====================== ==========================================================================
+The changed layouts of release 1.4 were judged against the synthesis of the changed RTL and
+against the rebuilt layout of release 1.3 (``[frozen]``), and by ``make change-paths`` and by
+``make spare-check`` and ``make equiv-layout`` with the change table, at commit 1f85517
+(``doc/change.rst``). The layouts of release 1.5 are built from the RTL, so these checks of the
+change do not run; ``make spare-check`` checks that every spare is unused.
 
 Known gaps
 ----------
-
-* ``make sim-gates`` fails 8 of its 12 runs on release 1.4. The locked clock-gate check
-  (``tb/sdm_gate_check.sv``) predicts the configuration gate from the accept rule of release 1.3,
-  so it expects the gate to open for a packet refused for its table alone. With the table check
-  added to its accept expression (lines 111 and 112) all 12 runs pass, which was tried on a copy
-  outside the project. The locked file cannot be changed here, and sign-off refuses to leave the
-  lock open, so the miss is listed in ``signoff/pending`` under the fault
-  ``backward_gate_stuck``, whose clean half runs ``make sim-gates``.
 
 * In the mutant of the sign-off draw in which the backward bank's clock-gate enable in engine 1
   is stuck at 1, the extra clock edges load only values that no output reads before they are

@@ -170,7 +170,8 @@ set eco(hold_margin) 2
 # Fill, in every flavour so that each gap matches the implant of its neighbours
 set finish(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
-# Metal-only change on the spare cells of release 1.3
+# Metal-only change of release 1.4 on the spare cells of release 1.3, read only by the change's
+# scripts, which run at commit 1f85517 (doc/change.rst)
 # The change's own nets are routed on these layers, with every other wire of the start layout held
 # in place.
 set change(logic) flow/change_cfg_err.tcl
