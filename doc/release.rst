@@ -1,13 +1,14 @@
 Releases
 ========
 
-Release 1.5 of Childers-SDM is built at debeca3 and signed off on both designs at bf86ad3 (section
-Sign-off). It builds both layouts from the RTL of release 1.4 with the
-reset synchronizer's flops and the two flops behind them kept single (specification, section
-Reset): in release 1.4's layouts, register cloning had copied ``u_sync.reset_retimed`` twice and
-``u_sync.rst`` 40 times. Function, ports, pin map, clock, modes, constraints, the defaults, the
-strobe rules, the latency and both outlines are those of release 1.4. The RTL, the model and the
-bench cases are unchanged; every mask and every hand-off view is new.
+Release 1.5 of Childers-SDM is commit 28fef31 of the ``main`` branch, built at debeca3 and signed
+off on both designs at bf86ad3 and under the release bars at 28fef31 (section Sign-off). It builds
+both layouts from the RTL of release 1.4 with the reset synchronizer's flops and the two flops
+behind them kept single (specification, section Reset): in release 1.4's layouts, register cloning
+had copied ``u_sync.reset_retimed`` twice and ``u_sync.rst`` 40 times. Function, ports, pin map,
+clock, modes, constraints, the defaults, the strobe rules, the latency and both outlines are those
+of release 1.4. The RTL, the model and the bench cases are unchanged; every mask and every hand-off
+view is new.
 
 The layouts are built from the RTL by ``make`` and give these final DEFs at eight threads:
 
@@ -36,7 +37,7 @@ fd694033a48d7d4ea8e45c181fce2042 (``sdm_compact``).
    1.2      51da456  ``sdm`` and ``sdm_compact``, new RTL, same outlines
    1.3      b0af846  ``sdm`` and ``sdm_compact`` with spare cells, same RTL and outlines
    1.4      1f85517  ``sdm`` and ``sdm_compact``, new RTL, 1.3's layouts changed in metal
-   1.5      bf86ad3  ``sdm`` and ``sdm_compact``, 1.4's RTL laid out again, reset flops
+   1.5      28fef31  ``sdm`` and ``sdm_compact``, 1.4's RTL laid out again, reset flops
                      kept single
    ======== ======== ================================================================
 

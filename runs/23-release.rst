@@ -104,6 +104,25 @@ were not applicable. ``make -k checks`` passed every project check on ``sdm`` (i
 ``make signoff`` run) and on the derivative (``make -k checks DESIGN=sdm_compact`` after its
 sign-off run). ``runs/signoff_23_excerpt.txt`` holds the check lines.
 
+The records and documents were committed as 28fef31, the clone was brought to it with its tree
+clean, and the release bars ran there on the same builds, one design after the other, each with its
+own ``--out``:
+
+.. table:: ``signoff run signoff/NAME.toml -j 8 --release`` at 28fef31
+
+   ============== ======== =====================================================================
+   design         time     verdict
+   ============== ======== =====================================================================
+   ``sdm``        2,555 s  SIGNOFF PASS, 30 passed (lock 3 of 3, record 23 of 23, faults 19 of
+                           19)
+   sdm_compact    2,862 s  SIGNOFF PASS, 30 passed (lock 2 of 2, record 23 of 23, faults 19 of
+                           19)
+   ============== ======== =====================================================================
+
+Between debeca3 and 28fef31 no input of the layouts changed, so the layouts built at debeca3 are
+those of the release commit. ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` were not
+applicable.
+
 Figures
 -------
 
@@ -167,6 +186,13 @@ wrote them again unchanged.
 
 Each run took 1,061 to 1,661 s at two jobs, three side by side. ``runs/ir_offsets_23.rpt`` and
 ``runs/ir_offsets_compact_23.rpt`` hold the output of ``scripts/ir_offsets.py``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 28fef31 with an empty HOME passed in 941 s ("ci: every check
+passed"): model checks 90 s, function checks 665 s, the flows of both outlines through placement
+852 s and 844 s. It ran beside the release run of ``sdm``, which slowed it.
 
 Unchecked or open
 -----------------
