@@ -517,12 +517,12 @@ optimistic than the flat layout (limit 0.5 ps, run 23).
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-On the workload the derivative of release 1.5 draws 141.2 mW, of which 92.2 mW are in the SRAMs
-(an estimate, as above), against 140.8 mW in releases 1.4, 1.3 and 1.2 and 150.3 mW in release 1.1
-(run 23; release 1.4 in run 22, 1.3 in run 19, 1.2 in run 17, 1.1 in run 14). In its own alignment the ``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at
-x = 25 + 50i µm from its west edge, on rows at y = 14.26 + 50j µm from its south edge, which puts a
-row over each α SRAM row. ``make bumps DESIGN=sdm_compact`` writes the shifted patterns to
-``signoff/bumps/sdm_compact/``.
+On the workload the derivative of release 1.5 draws 141.2 mW, of which 92.2 mW are in the SRAMs (an
+estimate, as above), against 140.8 mW in releases 1.4, 1.3 and 1.2 and 150.3 mW in release 1.1 (run
+23; release 1.4 in run 22, 1.3 in run 19, 1.2 in run 17, 1.1 in run 14). In its own alignment the
+``VDD`` bumps are centred at x = 50i µm and the ``VSS`` bumps at x = 25 + 50i µm from its west
+edge, on rows at y = 14.26 + 50j µm from its south edge, which puts a row over each α SRAM row.
+``make bumps DESIGN=sdm_compact`` writes the shifted patterns to ``signoff/bumps/sdm_compact/``.
 
 .. table:: Worst static drop of either rail at each bump offset for the derivative, % of 0.7 V (limit 3%), release 1.4 (run 21, ``runs/ir_offsets_compact.rpt``); release 1.1 gave at most 1.91% at (12.5, 25) (run 12)
 
@@ -543,6 +543,6 @@ What was checked
 ----------------
 
 The views passed the hand-off check and the comparison above, and the layout that they come from
-passed sign-off (``runs/23-release.rst`` for both designs of release 1.5). The macro has not been placed in a DSP top here, so the
-abutment of copies, the top's DRC and antenna checks, flat timing across copies and the drop in
-the top's own grid were not checked.
+passed sign-off (``runs/23-release.rst`` for both designs of release 1.5). The macro has not been
+placed in a DSP top here, so the abutment of copies, the top's DRC and antenna checks, flat timing
+across copies and the drop in the top's own grid were not checked.

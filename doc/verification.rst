@@ -112,13 +112,12 @@ Equivalence
 
 ``make equiv-layout`` proves the layout's netlist equal to the RTL in two steps: the synthesized
 netlist against the RTL, then the layout's netlist against the synthesized one, with every copy
-paired with its source by name, both with ``scan_en`` held at 0. The layout's netlist is the
-placed one, with its scan chains and register copies, in ``make signoff`` and in CI alike; the
-spares, all unused, are set aside after a check that none feeds a kept cell. Both netlists must
-come from the same RTL: ``make equiv-clones``
-synthesizes its folder again when the RTL has changed since the layout, and a placed netlist of
-older RTL then ends undecided. Sign-off's own equiv and rtl checks judge
-the routed netlist.
+paired with its source by name, both with ``scan_en`` held at 0. The layout's netlist is the placed
+one, with its scan chains and register copies, in ``make signoff`` and in CI alike; the spares, all
+unused, are set aside after a check that none feeds a kept cell. Both netlists must come from the
+same RTL: ``make equiv-clones`` synthesizes its folder again when the RTL has changed since the
+layout, and a placed netlist of older RTL then ends undecided. Sign-off's own equiv and rtl checks
+judge the routed netlist.
 
 Mutants
 -------
